@@ -146,10 +146,15 @@ module rre_regs #(
     end
   end
 
-  // Take the read data, which clk_core holds while done is high
+  // Take the read data, which clk_core holds while done is high. Read data
+  // shows only while a read is acknowledged, and is 0 at every other time.
   always_ff @(posedge clk_reg) begin
-    if (finish) begin
-      reg_rdata_q <= core_rdata_q;
+    if (reg_rst || !core_up_sync) begin
+      reg_rdata_q <= '0;
+    end else if (finish) begin
+      reg_rdata_q <= req_we_q ? '0 : core_rdata_q;
+    end else if (ack_q && !reg_req) begin
+      reg_rdata_q <= '0;
     end
   end
 
