@@ -1,0 +1,163 @@
+# lovebug-rre: build flow
+# Synthesis, floorplan, power grid, pins, scan swap, global placement, scan
+# stitching, detailed placement. Each stage reads the previous checkpoint and
+# writes its own under $(PNR_BUILD). A stage is redone when the checksum of its
+# inputs changes (stamp files NAME.sum), not when their dates do.
+#
+#   make synth       synthesised netlist
+#   make floorplan   die, macros, taps, power grid, pins
+#   make place       scan swap, placement, scan chains, detailed placement
+#   make picture     PNG of the placed layout
+#   make check       floorplan and scan checks on the placed layout
+#   make ci-place    the CI flow: through global placement and scan stitching
+#   make check-cases the check run on its deliberately wrong inputs
+#   make cts, route, final, gds: the later stages, outside the default goal
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD ?= build
+
+# Synthesis recipe and tool commands
+include tools/tools.mk
+
+# Kit and macro views; the macro list writes macros.mk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+-include $(BUILD)/macros/macros.mk
+MACRO_NAMES ?= fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LEFS ?= $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS ?= $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Inputs of the layout flow
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= $(firstword $(wildcard constraints/rre_func.sdc constraints/rre.sdc))
+# Constraint files that the SDC sources; all are hashed with each stage
+SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
+PIN_FILES := pins/north_ingress.txt pins/south_egress.txt pins/west.txt pins/east.txt
+# Cell area for a dry run on an empty netlist (empty: measure the netlist)
+CELL_AREA_UM2 ?=
+
+PNR_BUILD ?= $(BUILD)/pnr
+REPORTS := $(PNR_BUILD)/reports
+LOGS := $(PNR_BUILD)/logs
+# Threads for each place-and-route run
+PNR_THREADS ?= 8
+
+export PLATFORM_DIR MACRO_LEFS MACRO_LIBS NETLIST SDC CELL_AREA_UM2 PNR_THREADS
+export REPORTS
+export PIN_DIR := $(CURDIR)/pins
+
+# Settings every stage depends on, hashed with its inputs
+SETTINGS = $(PLATFORM_DIR) $(MACRO_LEFS) $(MACRO_LIBS) $(CELL_AREA_UM2) $(PNR_THREADS)
+
+.PHONY: all synth floorplan place picture picture-floorplan check ci-place ci-check \
+	check-cases utilisation cts route final gds FORCE
+FORCE:
+
+# Keep stamps that pattern rules make
+.PRECIOUS: $(PNR_BUILD)/%.png.sum $(PNR_BUILD)/%.png
+
+all: place picture check
+
+# checksum FILE INPUTS: rewrite the stamp FILE only when the checksum of the
+# INPUTS' content and of the settings changes
+define checksum
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(SETTINGS)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# stage NAME SCRIPT INPUT EXTRA: checksum stamp, then the run
+# INPUT is the previous checkpoint's .odb (its DEF and netlist are hashed) or
+# the netlist; EXTRA lists further files whose content the stage reads
+define stage
+$(PNR_BUILD)/$(1).sum: $(3) $(4) flow/common.tcl flow/$(2).tcl FORCE
+	$$(call checksum,$$@,flow/common.tcl flow/$(2).tcl $(4) $(SDC_FILES) $(if $(filter %.odb,$(3)),$(3:.odb=.def) $(3:.odb=.v),$(3)))
+
+$(PNR_BUILD)/$(1).odb: $(PNR_BUILD)/$(1).sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): flow/$(2).tcl, log $(LOGS)/$(1).log"
+	@test -n "$(PNR)" || { echo "PNR (the place-and-route command) is not set by tools/tools.mk"; exit 1; }
+	IN=$(3) OUT=$(PNR_BUILD)/$(1) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),))
+$(eval $(call stage,2_pdn,pdn,$(PNR_BUILD)/1_floorplan.odb,))
+$(eval $(call stage,3_pins,pins,$(PNR_BUILD)/2_pdn.odb,$(PIN_FILES)))
+$(eval $(call stage,4_scan_swap,scan_swap,$(PNR_BUILD)/3_pins.odb,))
+$(eval $(call stage,5_place_global,place_global,$(PNR_BUILD)/4_scan_swap.odb,))
+$(eval $(call stage,6_scan_stitch,scan_stitch,$(PNR_BUILD)/5_place_global.odb,))
+$(eval $(call stage,7_place_detail,place_detail,$(PNR_BUILD)/6_scan_stitch.odb,))
+
+synth: $(NETLIST)
+
+floorplan: $(PNR_BUILD)/3_pins.odb
+
+place: $(PNR_BUILD)/7_place_detail.odb
+
+# Pictures: openroad draws a DEF headless
+$(PNR_BUILD)/%.png.sum: $(PNR_BUILD)/%.odb flow/picture.tcl FORCE
+	$(call checksum,$@,flow/picture.tcl $(PNR_BUILD)/$*.def)
+
+$(PNR_BUILD)/%.png: $(PNR_BUILD)/%.png.sum
+	@mkdir -p $(LOGS)
+	DEF=$(PNR_BUILD)/$*.def PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/picture_$*.log; exit 1; }
+	@echo "picture: $@"
+
+picture: $(PNR_BUILD)/7_place_detail.png
+
+picture-floorplan: $(PNR_BUILD)/3_pins.png
+
+# check: the placed layout held to the floorplan and scan targets
+CHECK_ENV = NETLIST=$(NETLIST) PIN_DIR=$(PIN_DIR)
+check: $(PNR_BUILD)/7_place_detail.odb scripts/check_floorplan.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
+	CHECK_DB=$(PNR_BUILD)/7_place_detail.odb CHECK_LEGAL=1 $(CHECK_ENV) \
+	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt | grep -E '^(PASS|FAIL|check_floorplan)'
+
+ci-check: $(PNR_BUILD)/6_scan_stitch.odb scripts/check_floorplan.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
+	CHECK_DB=$(PNR_BUILD)/6_scan_stitch.odb CHECK_LEGAL=0 $(CHECK_ENV) \
+	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/ci_check_floorplan.txt | grep -E '^(PASS|FAIL|check_floorplan)'
+
+ci-place: synth ci-check
+
+# Each case makes one deliberate fault in the placed layout; the check must
+# fail on it with the item the case names
+CASES := $(wildcard tests/cases/check_floorplan_*.tcl)
+check-cases: $(PNR_BUILD)/7_place_detail.odb scripts/check_floorplan.tcl $(CASES)
+	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
+	@fail=0; for c in $(CASES); do \
+	  item=$$(sed -n 's/^# Expect: //p' $$c); \
+	  CHECK_DB=$(PNR_BUILD)/7_place_detail.odb CHECK_LEGAL=1 CHECK_MUTATE=$$c $(CHECK_ENV) \
+	    $(PNR) scripts/check_floorplan.tcl > $(REPORTS)/case_$$(basename $$c .tcl).txt 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -q "^FAIL $$item" $(REPORTS)/case_$$(basename $$c .tcl).txt; then \
+	    echo "case $$c: check failed as expected ($$item)"; \
+	  else echo "case $$c: check did not fail on $$item (exit $$rc)"; fail=1; fi; \
+	done; exit $$fail
+
+utilisation: $(PNR_BUILD)/7_place_detail.odb scripts/utilisation.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
+	CHECK_DB=$(PNR_BUILD)/7_place_detail.odb $(PNR) scripts/utilisation.tcl 2>&1 | grep '^utilisation'
+
+# Later stages: clock trees, routing, finish (fill, final DEF, netlist, GDS
+# in $(FINAL_DIR)); not in the default goal yet
+FINAL_DIR ?= $(BUILD)/final
+export FINAL_DIR
+$(eval $(call stage,8_cts,cts,$(PNR_BUILD)/7_place_detail.odb,))
+$(eval $(call stage,9_route,route,$(PNR_BUILD)/8_cts.odb,))
+$(eval $(call stage,11_final,finish,$(PNR_BUILD)/9_route.odb,))
+
+cts: $(PNR_BUILD)/8_cts.odb
+
+route: $(PNR_BUILD)/9_route.odb
+
+final: $(PNR_BUILD)/11_final.odb
+
+gds: final
+	@test -s $(FINAL_DIR)/rre.gds || { echo "gds: $(FINAL_DIR)/rre.gds missing"; exit 1; }
+	@echo "gds: $(FINAL_DIR)/rre.gds"
