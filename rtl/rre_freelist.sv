@@ -1,11 +1,6 @@
 // Free list of one bank
 
-module rre_freelist #(
-  // BANK only names the instance; the four free lists are alike
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int BANK = 0
-  /* verilator lint_on UNUSEDPARAM */
-) (
+module rre_freelist (
   input  logic       clk,
   input  logic       rst,
   input  logic       scan_en,
@@ -47,7 +42,9 @@ module rre_freelist #(
 
   // tail word and prefetch buffer
   logic [63:0] tail_q;
-  logic [63:0] prefetch_q [2];
+  logic [63:0] prefetch0_q;
+  logic [63:0] prefetch1_q;
+  logic [63:0] prefetch_word;
   logic        prefetch_first_q;
   logic [1:0]  prefetch_used_q;
   logic        read_pending_q;
@@ -90,7 +87,8 @@ module rre_freelist #(
   assign ring_empty    = read_pos_q == write_pos_q;
   assign read_in_tail  = read_word == write_word;
   assign tail_byte     = tail_q[8*read_lane +: 8];
-  assign prefetch_byte = prefetch_q[prefetch_first_q][8*read_lane +: 8];
+  assign prefetch_word = prefetch_first_q ? prefetch1_q : prefetch0_q;
+  assign prefetch_byte = prefetch_word[8*read_lane +: 8];
 
   // Refill the head when it is empty or popped
   assign head_free     = !head_valid_q || pop;
@@ -179,13 +177,21 @@ module rre_freelist #(
     end
   end
 
-  // Fill prefetch entries from the tail word or the macro
+  // Fill prefetch entries from the macro or the tail word; the macro's
+  // data wins when both name one entry
   always_ff @(posedge clk) begin
-    if (bypass) begin
-      prefetch_q[new_entry] <= full_word;
+    if (read_pending_q && !read_entry_q) begin
+      prefetch0_q <= ram_rdata;
+    end else if (bypass && !new_entry) begin
+      prefetch0_q <= full_word;
     end
-    if (read_pending_q) begin
-      prefetch_q[read_entry_q] <= ram_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending_q && read_entry_q) begin
+      prefetch1_q <= ram_rdata;
+    end else if (bypass && new_entry) begin
+      prefetch1_q <= full_word;
     end
   end
 
