@@ -24,10 +24,10 @@ include tools/tools.mk
 
 # Kit and macro views; the macro list writes macros.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
--include $(BUILD)/macros/macros.mk
-MACRO_NAMES ?= fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
-MACRO_LEFS ?= $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
-MACRO_LIBS ?= $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+# make remakes the list before reading it; the list refuses a withdrawn shape
+include $(BUILD)/macros/macros.mk
+$(BUILD)/macros/macros.mk: $(wildcard rtl/*.sv) scripts/macro_list.tcl scripts/withdrawn_shapes.txt
+	tclsh scripts/macro_list.tcl -out $(BUILD)/macros $(wildcard rtl/*.sv)
 
 # Inputs of the layout flow
 NETLIST ?= $(SYNTH_NETLIST)
@@ -161,3 +161,72 @@ final: $(PNR_BUILD)/11_final.odb
 gds: final
 	@test -s $(FINAL_DIR)/rre.gds || { echo "gds: $(FINAL_DIR)/rre.gds missing"; exit 1; }
 	@echo "gds: $(FINAL_DIR)/rre.gds"
+
+# Own checks of the simulator and the scan chains
+include tools/xcheck.mk
+include tools/checks.mk
+
+# Model checking, outside CI
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR := $(BUILD)/signoff-runs
+
+.PHONY: function early early-placed eqcheck-placed withdrawn withdrawn-cases slvt unit ci
+
+# Sign-off's function checks on the sources: lock, design, bench, coverage, mutants
+function:
+	$(SIGNOFF) run signoff/rre.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_DIR)/function
+
+# Early constraint and tap checks, on the synthesised netlist and on the stitched placement
+early: $(NETLIST)
+	$(SIGNOFF) run signoff/rre.toml -j $(SIGNOFF_JOBS) --early $(NETLIST) --out $(SIGNOFF_DIR)/early-synth
+
+early-placed: $(PNR_BUILD)/6_scan_stitch.odb
+	$(SIGNOFF) run signoff/rre.toml -j $(SIGNOFF_JOBS) --early $(PNR_BUILD)/6_scan_stitch.def \
+	  --out $(SIGNOFF_DIR)/early-placed
+
+# Equivalence of the stitched placement's netlist with the RTL
+eqcheck-placed: $(PNR_BUILD)/6_scan_stitch.odb
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_BUILD)/6_scan_stitch.v
+
+# No withdrawn shape in the netlists; the check must reject its bad case
+withdrawn-cases:
+	@mkdir -p $(BUILD)/withdrawn
+	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_good.v
+	@tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_bad.v > $(BUILD)/withdrawn/bad.log 2>&1; \
+	  status=$$?; cat $(BUILD)/withdrawn/bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "withdrawn shape instance: .*fakeram7_256x256" $(BUILD)/withdrawn/bad.log; then \
+	    echo "withdrawn-cases: bad netlist rejected as expected"; \
+	  else echo "withdrawn-cases: the check did not reject tests/cases/withdrawn_bad.v (exit $$status)"; exit 1; fi
+
+withdrawn: withdrawn-cases $(NETLIST) $(PNR_BUILD)/6_scan_stitch.odb
+	tclsh scripts/check_withdrawn.tcl $(NETLIST) $(PNR_BUILD)/6_scan_stitch.v
+
+# SLVT share of the newest netlist of the flow; the check must reject its bad case
+SLVT_NETLIST ?= $(PNR_BUILD)/7_place_detail.v
+slvt: $(SLVT_NETLIST)
+	tclsh scripts/slvt_share.tcl $(SLVT_NETLIST)
+	@tclsh scripts/slvt_share.tcl tests/cases/slvt_over_limit.v > $(BUILD)/slvt_case.log 2>&1; \
+	  status=$$?; tail -n 2 $(BUILD)/slvt_case.log; \
+	  if [ $$status -eq 1 ]; then echo "slvt: over-limit case rejected as expected"; \
+	  else echo "slvt: the check passed tests/cases/slvt_over_limit.v"; exit 1; fi
+
+# Unit tests of the free list, register port and slice
+unit:
+	tests/unit/run.sh $(BUILD)/unit
+
+# CI: every step runs; .ci/run counts the steps that pass and fail
+CI_STEPS := function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: step $$step PASS"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: step $$step FAIL"; fi; \
+	done; \
+	echo "ci: failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
