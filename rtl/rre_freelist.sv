@@ -155,10 +155,12 @@ module rre_freelist (
     end
   end
 
-  // Collect pushes in the tail word
-  always_ff @(posedge clk) begin
-    if (push) begin
-      tail_q[8*write_lane +: 8] <= push_index;
+  // Collect pushes in the tail word, one register a lane
+  for (genvar lane = 0; lane < 8; lane++) begin : g_tail
+    always_ff @(posedge clk) begin
+      if (push && write_lane == 3'(lane)) begin
+        tail_q[8*lane +: 8] <= push_index;
+      end
     end
   end
 
