@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements.
+Each accepted finding below has a failing case, a fix that is now in the plan, and a bench run or flow run that shows the fix holds.
+Runs are the bench's ``+test=`` names (``design.json``) or the flow's stages.
+A second set of cases (C1 to C6) came from a later reading of the plan and is handled the same way.
+
+Accepted findings
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A context's only cell is drained and reused by another context; a later push to the first context writes the link entry of its stale tail, which now belongs to the other chain.
+     - high
+     - With R = count - pop on the push edge, R = 0 makes the pushed cell the head and writes no link entry.
+     - ``chain`` (cell reuse across contexts, owner check in the model)
+   * - R2
+     - A push lands on the edge of the walk's last L of a one-cell chain; the chain ends up with two heads.
+     - high
+     - "Cells remain" is decided as R = count - pop before the push; R = 0 takes the head from the push only.
+     - ``chain`` (push swept across the last L)
+   * - R3
+     - The read select is loaded at A, one edge early, so a walk that changes bank sends the wrong payload.
+     - high
+     - The per-slice read select loads at C from the A copy.
+     - ``chain`` (chains alternating banks), ``workload``
+   * - R4
+     - A completion takes its PSN from the ingress side, already advanced by the next read.
+     - high
+     - Link entries carry 13 PSN bits and an error bit; the drain side keeps the read PSN and byte total.
+     - ``psn`` (back-to-back reads, errored read)
+   * - R5
+     - A walk over many one-cell reads overflows the completion queue while completion credit is withheld.
+     - high
+     - The walk checks room for the cells in flight every cycle and ends when there is none.
+     - ``credit`` (one-cell reads, completion credit withheld)
+   * - R6
+     - A context disabled in mid-read never sends a completion and keeps a stale byte total.
+     - high
+     - Disable sets an abort flag; the drain queues an aborted completion when the chain empties.
+     - ``abort``
+   * - R7
+     - Lowering a credit limit below the outstanding count wraps the difference.
+     - medium
+     - Count outstanding credits (never below 0, stray returns counted); send while outstanding < limit.
+     - ``credit`` (limits lowered and raised in traffic)
+   * - R8
+     - A cell pushed into the word that the free-list prefetch has read is lost or given twice.
+     - high
+     - Pushes collect in a tail word in flops; only full words are written; the free count counts reachable cells.
+     - ``store`` (fill and drain one bank; 1,024 free at the end)
+   * - R9
+     - Port registers on a gated trunk spread beyond sign-off's window of 57 ps (5% of 1.1428 ns).
+     - medium
+     - Port registers are ungated; skew is measured after the clock tree.
+     - clock tree stage, skew script (not run yet)
+   * - R10
+     - With 7 credits the payload rate is 0.86 cells a cycle, under 0.94.
+     - high
+     - The specification states the full-rate minimum (8 + D credits); the workload runs at exactly that figure.
+     - ``workload`` (at the minimum), ``credit`` (one below)
+   * - R11
+     - One strap pair per register file drops about 1.9% at 0.63 V over the register-file cluster.
+     - medium
+     - Two VDD and two VSS M5 straps over each register file, M6 and M7 straps over the cluster.
+     - power grid stage, sign-off ``ir`` (not run yet)
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two cells share a link word; a walk reads one entry while a push writes the other on the same edge, so the read data is corrupt.
+     - high
+     - A link write that meets a read of its word waits in a two-entry buffer per bank and is forwarded to later reads; ingress stalls when the buffer is full. The macro model returns unknowns and stops the run on a same-word collision.
+     - ``chain``, ``workload``, ``random`` (macro model check)
+   * - C2
+     - The PSN check had no advance rule; a packet of 16 beats shares one PSN.
+     - high
+     - ``in_psn`` is the packet's PSN. Within a read the last accepted PSN or the next is accepted; after a last beat the next is required.
+     - ``psn``
+   * - C3
+     - Re-enabling a context while its aborted completion is pending drops the start of the next read.
+     - high
+     - The first beat after an enable waits until the context is empty, not busy and its aborted completion has left the egress port.
+     - ``abort``
+   * - C4
+     - A beat that passed the enable check waits for a cell while the context is disabled; it is then pushed and never aborted.
+     - high
+     - The enable check is repeated on the push edge; the abort flag is set from the partial-read state after that edge's push.
+     - ``abort``
+   * - C5
+     - A context re-enabled with cells queued takes a new PSN sequence; the drain reads the wrap of 13 low bits wrongly.
+     - high
+     - The first beat after an enable waits until the context is empty and not busy, then loads all 24 bits of the drain-side read PSN.
+     - ``abort``
+   * - C6
+     - A register access interrupted by reset hangs the handshake or is carried out unexpectedly.
+     - medium
+     - ``reg_req`` still high after reset is a new access, carried out and acknowledged normally.
+     - ``regs``, ``reset``
+
+Not accepted
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Reason
+   * - One reset per clock domain
+     - The requirements name no per-domain reset. One ``rst_n`` with a synchroniser per domain stays, and the interface specification states what the reset does to each domain.
+   * - A 1% share of the IR-drop budget
+     - The requirements give this block 2% per rail, and the limit stays there. The block's power density is given in the integration notes.

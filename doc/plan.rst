@@ -1,0 +1,185 @@
+Read response engine: design plan
+=================================
+
+The read response engine (``rre``) is the receive-side payload buffer of one port of a dual-port 400G RDMA NIC.
+The NIC has one instance per port.
+It stores read-response payload from the receive transport in a shared buffer of 64-byte cells, chains the cells of each read context in arrival order, and drains the chains to the host DMA write engine over one 512-bit link with two virtual channels.
+The block runs at 875 MHz in ASAP7 and is closed flat, as one level.
+
+What the neighbours see at the ports and registers is specified in the interface specification (``doc/interface.rst``).
+This document gives the structure behind it: units, memories, pipelines, sizing, floorplan, clocking, power and test.
+
+Throughput and rate
+-------------------
+
+One cell enters and one cell leaves every cycle.
+At 875 MHz and 512 bits a cell, that is 448 Gb/s each way, 12% over the port's payload rate, which covers partial last cells (the requirements, Targets).
+A read of 4 KB is 64 cells and one completion entry, so the egress link spends one slot in 65 on completions.
+The sustained target is 0.94 cells per cycle each way (the requirements, Targets).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``rre_in``
+     - Input register and two-entry skid buffer. ``in_ready`` comes from a flop. Range, enable and PSN checks.
+   * - ``rre_alloc``
+     - Chooses the bank of each incoming cell. Never the bank that the drain reads on the write edge; prefers the bank with the most free cells.
+   * - ``rre_freelist`` (x4)
+     - The free list of one bank: a never-used counter, a ring of freed cell indices in a 64x64 register file, a tail word and a prefetch buffer in flops.
+   * - ``rre_ctx``
+     - The context table in flops. The only place where head, tail and cell count change.
+   * - ``rre_drain``
+     - Round-robin over eligible contexts, one chain walk at a time, one cell a cycle.
+   * - ``rre_link``
+     - The four link RAMs, the chain loop and the link write buffer.
+   * - ``rre_slice`` (x4)
+     - One 128-bit slice of the cell store: four cell macros, write registers, address copies, the 4:1 read select and the egress data register.
+   * - ``rre_egress``
+     - Credit counters per virtual channel, the completion queue, the class choice per slot and the ``eg_*`` control registers.
+   * - ``rre_regs``
+     - The register port: the ``clk_reg`` front end, the request and acknowledge crossing, and the registers in ``clk_core``.
+   * - ``rre_sync``, ``rre_reset_sync``
+     - The two-flop synchroniser and the reset synchroniser, the only crossing cells.
+
+Memories
+--------
+
+The macro list is built from the installed kit by ``scripts/macro_list.tcl``, which refuses a withdrawn shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Cell store, bank b x slice s
+     - ``fakeram_256x128`` (1RW)
+     - 16
+     - 16.72 x 84.0
+     - 22,471.7
+   * - Link RAM, one a bank
+     - ``fakeregfile_128x64`` (1R1W, bit mask)
+     - 4
+     - 8.36 x 33.6
+     - 1,123.6
+   * - Free list, one a bank
+     - ``fakeregfile_64x64`` (1R1W, bit mask)
+     - 4
+     - 8.36 x 28.0
+     - 936.3
+   * - Total
+     -
+     - 24
+     -
+     - 24,531.6
+
+Sizes are the kit's LEF abstracts.
+Bank b holds cells 256b to 256b+255.
+Slice s holds bits 128s+127 to 128s of every cell.
+The 256x256 shape that an earlier plan used is withdrawn from the kit, so each bank takes four 256x128 macros instead of two.
+
+A link entry is 32 bits and describes the successor of its cell: bank (2), index (8), byte count (7), last (1), PSN low bits (13), error (1).
+Two entries share a 64-bit word, written under the bit mask.
+A link write that meets a read of the same word on one edge waits in a two-entry write buffer per bank and is forwarded to later reads of its entry.
+
+Pipelines
+---------
+
+Edges are rising edges of ``clk_core``.
+
+Write: I0 (input register) to I1 (allocate) to W (cell write).
+On the edge that ends I1 the free list pops, the slice write registers load and the context table takes the beat.
+The cell is written on the next edge.
+
+Read: G (grant) to L (link read) to A (slice address) to C (cell read) to E (egress register).
+E loads four edges after G, which is the read latency of the requirements, Targets.
+The link read at L gives the successor of the cell, which addresses the next L; this is the one single-cycle loop, and it stays inside the four link RAMs at the centre.
+The per-slice address copies load at A, one register hop from the centre.
+The allocator reads the bank of the cell at L, one cycle before it must avoid it.
+
+For an idle context, a beat that transfers on edge 0 is counted on edge 2, granted on edge 3 and leaves the E registers on edge 7.
+The limit of the requirements, Targets, is 10.
+
+Credit loop
+-----------
+
+A credit is reserved at G and returned by the DMA write engine after it frees the buffer entry.
+The loop is G to E (4 edges), the DMA engine's capture (1), its return register (1), the credit input register (1) and the counter (1): 8 cycles plus the DMA engine's own return latency D.
+Full rate therefore needs a credit limit of at least 8 + D per virtual channel.
+This figure is the interface's requirement on the DMA engine's buffer.
+
+Sizing
+------
+
+The context count ``N_CTX`` may be set from 48 to 96 (the requirements, Function).
+Synthesis at the slow corner counts about 414 cells a context: 45,860 cells at 64 contexts and 59,114 at 96, macros aside.
+``N_CTX`` is set to 74, which gives 50,087 cells, the nearest to the planned 50,000.
+Taps, the clock tree and repair buffers come on top of that count, because they follow the floorplan rather than the logic.
+Context ID ports stay 7 bits at every size.
+
+Floorplan
+---------
+
+The block abuts the receive transport on the north edge and the DMA write engine on the south edge.
+The outline is 4:1, with the long edges north and south.
+
+The core is sized from the synthesised cell area and the macro area at 52% starting utilisation.
+With 8,930 um2 of cells and 24,532 um2 of macros, the core is 513.6 x 125.3 um (64,350 um2) inside a die of 518.0 x 129.6 um.
+
+The core is cut into five regions from west to east: slice 0, slice 1, control, slice 2, slice 3.
+A slice is 97.2 um wide.
+It holds the four cell-store macros of its 128 bits, upright, as two pairs that face each other (one of each pair mirrored), so that their pins on the left edge open into a shared channel.
+The channel holds the slice's write registers, address copies, read select and egress data register.
+Slice s lies under ``in_data`` and over ``eg_data`` bits 128s+127 to 128s, in bit order, so every data bit's write fanout and read select stay inside its slice.
+
+The control region holds the four link RAMs around one channel, so the chain loop stays local, with the four free-list RAMs beside them.
+The context table, drain, allocator and egress control are placed around them.
+The control pins of both wide interfaces sit at the middle of their edges, over the control region.
+The register port, the clocks, the reset and the scan inputs sit on the west edge and the scan outputs on the east edge.
+The pin orders are the neighbours' and are kept in ``pins/``.
+
+Each macro has a keep-out of 2 um, in which no row is placed.
+Macros lie on the site grid with their pins on M4 tracks.
+
+Clocking
+--------
+
+``clk_core`` runs at 875 MHz (1.1428 ns) and ``clk_reg`` at 100 MHz (10 ns); they are asynchronous.
+Only the register port's handshake crosses between them, through two-flop synchronisers, and ``rst_n`` enters each domain through its own synchroniser.
+
+The ``clk_core`` root is on the west edge and its tree runs along the long axis.
+The macros' clock pins are hung on the register tree so that they see the flops' latency, slightly early, because the macros need 50 ps of hold at the fast corner.
+The port registers (I0, the egress registers, ``in_ready`` and the credit inputs) are not clock-gated, so that the tree can hold them within sign-off's port-register window of 5% of the period (57 ps).
+The other registers that change rarely, such as the context table entries, are gated by the kit's ICG cells.
+
+Power
+-----
+
+Signals use M1 to M7; M8 and M9 carry power only, and the block's power pins are its M9 straps.
+Every macro has a grid on M5 over its M4 rails.
+Each register file has at least two VDD and two VSS M5 straps over it, and M6 and M7 straps cover the register-file cluster.
+The limit is 2% static IR drop per rail, with 8 mW for each cell-store macro and 3 mW for each register file (the requirements, Targets).
+Macro power alone is 152 mW (16 x 8 mW plus 8 x 3 mW); the register-file cluster draws 24 mW in about 2,060 um2.
+
+Test
+----
+
+Every flop is a scan flop, swapped in after the floorplan.
+The flops are stitched by location into 32 chains after a first placement, with the longest chain within 5% of the shortest.
+A lockup latch is placed where a chain passes from one clock to the other.
+No chain ends on the first stage of a synchroniser.
+The clock gates take ``scan_en`` on their test input, and the macro enables are held off while ``scan_en`` is high.
+In the ``shift`` mode both clocks run in phase at 100 MHz with ``scan_en`` at 1 and ``rst_n`` at 1.
+
+Threshold voltages
+------------------
+
+Flops and clock buffers use one flavour (LVT).
+Synthesis mixes LVT, RVT and SLVT; SLVT is at most 32% of the cells, measured on the final netlist by ``scripts/slvt_share.tcl``.
