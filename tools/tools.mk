@@ -7,7 +7,7 @@ EQCHECK ?= eqcheck
 PNR ?= laypnr -exit
 
 # Size of the design (contexts)
-N_CTX ?= 64
+N_CTX ?= 74
 
 # Kit views at the slow corner: the flavours that synthesis mixes, then the memories
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

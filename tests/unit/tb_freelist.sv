@@ -11,7 +11,7 @@ module tb_freelist;
   logic [7:0] pop_index;
   logic [8:0] free_count;
 
-  rre_freelist #(.BANK(2)) dut (
+  rre_freelist dut (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (1'b0),
