@@ -48,7 +48,8 @@
       "+test=regs +seed=8",
       "+test=reset +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -119,3 +119,9 @@ input_ns = [0.0, 0.400]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.460]
+
+# Power and IR drop: the workload run's steady window, which the bench prints
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

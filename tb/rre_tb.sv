@@ -93,6 +93,7 @@ module rre_tb;
   longint returned [2] = '{0, 0};
   longint cum_ret [2][64];
   bit     cpl_stopped = 0;
+  bit     expect_ready = 0;
   bit     zero_check_on = 1;
 
   // Latest port events for the latency measurements
@@ -293,6 +294,11 @@ module rre_tb;
         end
       end
       cum_ret[vc][j % 64] = returned[vc];
+    end
+
+    // Check that ingress takes beats while cells are free and nothing else stalls it
+    if (expect_ready && in_live && in_valid === 1'b1 && in_ready !== 1'b1 && model.occupancy < 1000) begin
+      fail($sformatf("in_ready low with %0d cells stored, no drain and no fresh wait", model.occupancy));
     end
 
     // Give the beat transferred on this edge to the model

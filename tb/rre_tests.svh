@@ -311,14 +311,17 @@ task automatic test_store();
     psn[c] = 24'(next_random());
   end
 
-  // Fill every cell with the drain stopped
+  // Fill every cell with the drain stopped; ingress must not stall before the store is full
   set_limits(0, 16);
+  cycles(20);
+  expect_ready = 1;
   for (int r = 0; r < 2; r++) begin
     for (int c = 0; c < 16; c++) begin
       psn[c] = send_read(c, psn[c], 33, 16, 7'(1 + c));
     end
   end
   wait_ingress_blocked(64);
+  expect_ready = 0;
   reg_expect(FREE_CELLS, 32'd0, "no free cell in a full store");
   reg_expect(IN_CELLS, 32'd1024, "cells stored in a full store");
   note("store full: 1024 cells stored, ingress blocked");
@@ -981,6 +984,26 @@ task automatic test_reset();
   reset_core_only();
   check_registers_at_rest("after a reset of clk_core alone");
 
+  // Reset both domains at scattered points of busy walks, then check the next traffic
+  note("resets at scattered points of chain walks");
+  for (int k = 0; k < 8; k++) begin
+    reg_write(CTX_ENABLE0, 32'h0000_FFFF);
+    set_limits(pick(2, 12), 16);
+    for (int c = 0; c < 16; c++) begin
+      u_transport.source.auto_start(c, 24'(next_random()));
+    end
+    u_transport.source.auto_read_cells = pick(8, 40);
+    u_transport.source.auto_on = 1;
+    cycles(pick(300, 700));
+    reset_both(40.0);
+    reg_write(CTX_ENABLE0, 32'h0000_FFFF);
+    for (int c = 0; c < 16; c++) begin
+      psn = send_read(c, 24'(next_random()), pick(1, 12), 4, 7'(pick(1, 64)));
+    end
+    drain("traffic after a reset in a walk");
+  end
+  u_transport.source.auto_read_cells = 20;
+
   // Reset clk_reg alone in mid-traffic
   note("reset of clk_reg alone in mid-traffic");
   reg_write(CTX_ENABLE0, 32'h0000_FFFF);
@@ -1008,7 +1031,7 @@ task automatic test_random();
   longint phase_end;
   int max_limit;
 
-  contexts = 24;
+  contexts = n_ctx;
   max_limit = 20;
   u_dma.capacity[0] = max_limit;
   u_dma.capacity[1] = max_limit;
@@ -1084,7 +1107,7 @@ task automatic test_random();
     for (int k = 0; k < 3; k++) begin
       int c;
       c = pick(0, contexts - 1);
-      if (enable_word[0][c]) begin
+      if (enable_word[c / 32][c % 32]) begin
         enable_ctx(c, 0);
         gen_left[c] = 0;
       end else begin
