@@ -37,7 +37,7 @@ Accepted findings
      - A completion takes its PSN from the ingress side, already advanced by the next read.
      - high
      - Link entries carry 13 PSN bits and an error bit; the drain side keeps the read PSN and byte total.
-     - ``psn`` (back-to-back reads, errored read)
+     - ``chain``, ``psn`` (back-to-back reads, errored read)
    * - R5
      - A walk over many one-cell reads overflows the completion queue while completion credit is withheld.
      - high
@@ -52,27 +52,27 @@ Accepted findings
      - Lowering a credit limit below the outstanding count wraps the difference.
      - medium
      - Count outstanding credits (never below 0, stray returns counted); send while outstanding < limit.
-     - ``credit`` (limits lowered and raised in traffic)
+     - ``credit`` (limits lowered and raised in traffic, stray returns, limit 0)
    * - R8
      - A cell pushed into the word that the free-list prefetch has read is lost or given twice.
      - high
      - Pushes collect in a tail word in flops; only full words are written; the free count counts reachable cells.
-     - ``store`` (fill and drain one bank; 1,024 free at the end)
+     - ``store`` (store full, fill and drain; 1,024 free at the end); free-list unit test
    * - R9
      - Port registers on a gated trunk spread beyond sign-off's window of 57 ps (5% of 1.1428 ns).
      - medium
      - Port registers are ungated; skew is measured after the clock tree.
-     - clock tree stage, skew script (not run yet)
+     - clock tree stage, ``scripts/clock_report.tcl``, sign-off ``clocks``
    * - R10
      - With 7 credits the payload rate is 0.86 cells a cycle, under 0.94.
      - high
      - The specification states the full-rate minimum (8 + D credits); the workload runs at exactly that figure.
-     - ``workload`` (at the minimum), ``credit`` (one below)
+     - ``workload``: 0.985 cells a cycle out at the minimum, 0.895 one credit below
    * - R11
      - One strap pair per register file drops about 1.9% at 0.63 V over the register-file cluster.
      - medium
      - Two VDD and two VSS M5 straps over each register file, M6 and M7 straps over the cluster.
-     - power grid stage, sign-off ``ir`` (not run yet)
+     - power grid stage, sign-off ``ir``
 
 Cases from the second reading
 -----------------------------
@@ -116,6 +116,37 @@ Cases from the second reading
      - medium
      - ``reg_req`` still high after reset is a new access, carried out and acknowledged normally.
      - ``regs``, ``reset``
+
+Cases from model checking
+-------------------------
+
+The message model (``doc/model.rst``) found three faults in the ingress rules as first written.
+Each is fixed in the rules and the RTL, and each has a directed case in the ``abort`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Enable then a second disable with no beat in between sends a second aborted completion for a read already closed.
+     - high
+     - Enabling a context clears its read-in-progress and error flags.
+     - ``abort``; message model variant 6
+   * - F2
+     - A PSN drop inside an aborted read marks the first read after the re-enable as errored.
+     - medium
+     - The same fix as F1.
+     - ``abort``; message model variant 7
+   * - F3
+     - A beat held in the ingress registers across a disable and an enable becomes the first beat of the new sequence, with its stale PSN.
+     - high
+     - The enabling edge drops the context's beats still held in the ingress registers, counted in ``DROP_CTX``.
+     - ``abort``; message model variant 8
 
 Not accepted
 ------------

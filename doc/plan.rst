@@ -107,6 +107,22 @@ The allocator reads the bank of the cell at L, one cycle before it must avoid it
 For an idle context, a beat that transfers on edge 0 is counted on edge 2, granted on edge 3 and leaves the E registers on edge 7.
 The limit of the requirements, Targets, is 10.
 
+Walk and queue details
+----------------------
+
+These rules are not visible at the ports, but the bench's figures and the model depend on them.
+
+- I0 never holds a beat: on every edge it moves to I1 or into the two-entry skid buffer. ``in_ready`` for the next cycle is high when the skid entries after the edge plus the present ``in_ready`` come to at most 1, so it does not depend on ``in_valid``.
+- The PSN comparison (last PSN or the next) is made in the cycle before I1, with forwarding from a push of the same context. Enable, fresh, abort and quiet are looked up in I1.
+- A payload credit is reserved at each commit of a cell: at G for the first cell of a walk, at the previous L for the others.
+- The next walk's G may fall on the current walk's last L edge. The candidate is kept until it is granted; when no other context is eligible, the context of the beat in I1 is taken, which gives the end-to-end latency of 7.
+- When payload credit or completion-queue room runs out, the walk ends and writes back. When a completion wins the slot, the walk pauses for that slot.
+- The write-back comes two edges after the last L, with the successor captured between. The context stays busy until then.
+- The completion queue holds 16 entries. An entry is written two edges after its cell's L. A walk may commit a cell only while the queue holds at most 12, which leaves room for the 4 cells in flight.
+- An aborted completion is served as a walk of no cells: it takes one slot, and needs no payload credit.
+- The drain rebuilds each cell's 24-bit PSN from the 13 low bits in its descriptor, adding one to the upper 11 bits when the low part wraps. A completion's status is its last cell's error bit.
+- Every link write passes through the per-bank write buffer, which drains oldest first. A read takes a buffered entry in place of the RAM's data when one matches, the newest when two match.
+
 Credit loop
 -----------
 
