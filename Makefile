@@ -33,7 +33,7 @@ $(BUILD)/macros/macros.mk: $(wildcard rtl/*.sv) scripts/macro_list.tcl scripts/w
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= $(firstword $(wildcard constraints/rre_func.sdc constraints/rre.sdc))
 # Constraint files that the SDC sources; all are hashed with each stage
-SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
+SDC_FILES := $(filter-out constraints/rre_views.sdc,$(sort $(SDC) $(wildcard constraints/*.sdc)))
 PIN_FILES := pins/north_ingress.txt pins/south_egress.txt pins/west.txt pins/east.txt
 # Cell area for a dry run on an empty netlist (empty: measure the netlist)
 CELL_AREA_UM2 ?=
@@ -148,13 +148,33 @@ utilisation: $(PNR_BUILD)/7_place_detail.odb scripts/utilisation.tcl
 # in $(FINAL_DIR)); not in the default goal yet
 FINAL_DIR ?= $(BUILD)/final
 export FINAL_DIR
+# Shift-mode constraints: from the tree on, both modes are timed and repaired
+SHIFT_SDC ?= constraints/rre_shift.sdc
+# Sign-off's extracted parasitics of the layout in $(FINAL_DIR), read by the
+# ECO stage and the final reports when a sign-off run has written them; the
+# ECO stage takes the router's own extraction otherwise
+SIGNOFF_OUT ?= $(BUILD)/signoff/rre
+ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+ECO_SPEF_FILES := $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+# The checkpoint that the finish stage takes: the ECO round on the routed layout
+FINAL_FROM ?= $(PNR_BUILD)/10_eco.odb
+export SHIFT_SDC
+ifeq ($(words $(ECO_SPEF_FILES)),2)
+export ECO_SPEF_SLOW ECO_SPEF_FAST
+else
+unexport ECO_SPEF_SLOW ECO_SPEF_FAST
+endif
 $(eval $(call stage,8_cts,cts,$(PNR_BUILD)/7_place_detail.odb,))
 $(eval $(call stage,9_route,route,$(PNR_BUILD)/8_cts.odb,))
-$(eval $(call stage,11_final,finish,$(PNR_BUILD)/9_route.odb,))
+$(eval $(call stage,10_eco,eco,$(PNR_BUILD)/9_route.odb,$(ECO_SPEF_FILES)))
+$(eval $(call stage,11_final,finish,$(FINAL_FROM),))
 
 cts: $(PNR_BUILD)/8_cts.odb
 
 route: $(PNR_BUILD)/9_route.odb
+
+eco: $(PNR_BUILD)/10_eco.odb
 
 final: $(PNR_BUILD)/11_final.odb
 
@@ -230,3 +250,87 @@ ci:
 	echo "ci: failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of the final layout in $(VIEWS_DIR): abstract LEF, timing
+# models and parasitics at SS and FF, netlist and constraints. One session a
+# corner, slow first (it also writes the corner-free views): with both corners
+# loaded, the fast model would take the slow clock-to-output
+VIEWS_DIR ?= $(BUILD)/views
+export VIEWS_DIR
+VIEWS_IN := $(PNR_BUILD)/11_final.odb
+
+.PHONY: views views-cases
+
+$(VIEWS_DIR)/views.sum: $(VIEWS_IN) flow/common.tcl flow/views.tcl FORCE
+	$(call checksum,$@,flow/common.tcl flow/views.tcl constraints/rre_views.sdc $(SDC_FILES) $(VIEWS_IN:.odb=.def) $(VIEWS_IN:.odb=.v))
+
+$(VIEWS_DIR)/rre_slow.lib: $(VIEWS_DIR)/views.sum
+	@mkdir -p $(LOGS)
+	@test -n "$(PNR)" || { echo "PNR (the place-and-route command) is not set by tools/tools.mk"; exit 1; }
+	IN=$(VIEWS_IN) CORNER=slow $(PNR) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/views_slow.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/rre_fast.lib: $(VIEWS_DIR)/rre_slow.lib
+	IN=$(VIEWS_IN) CORNER=fast $(PNR) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/views_fast.log; rm -f $@; exit 1; }
+
+# Each view read back and held to the design's ports
+views: $(VIEWS_DIR)/rre_fast.lib scripts/check_views.tcl
+	@mkdir -p $(REPORTS)
+	timeout 900 openroad -no_init -exit scripts/check_views.tcl 2>&1 \
+	  | tee $(REPORTS)/check_views.txt | grep -E '^(PASS|FAIL|check_views)'
+
+# Each case spoils one view; the check must fail on the item that the case names
+VIEWS_CASES := $(wildcard tests/cases/check_views_*.tcl)
+views-cases: $(VIEWS_DIR)/rre_fast.lib scripts/check_views.tcl $(VIEWS_CASES)
+	@mkdir -p $(REPORTS)
+	@fail=0; for c in $(VIEWS_CASES); do \
+	  item=$$(sed -n 's/^# Expect: //p' $$c); \
+	  report=$(REPORTS)/case_$$(basename $$c .tcl).txt; \
+	  CHECK_MUTATE=$$c CHECK_SCRATCH=$(BUILD)/views-check/$$(basename $$c .tcl) \
+	    timeout 900 openroad -no_init -exit scripts/check_views.tcl > $$report 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -q "^FAIL $$item:" $$report; then \
+	    echo "case $$c: check failed as expected ($$item)"; \
+	  else echo "case $$c: check did not fail on $$item (exit $$rc)"; fail=1; fi; \
+	done; exit $$fail
+
+.PHONY: eco clock-report clock-report-final final-report
+
+# Views for the openroad reports: technology, cells and macros; Liberty by corner
+REPORT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach t,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(MACRO_LEFS)
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(foreach g,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(g)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+CLOCK_VIEWS = CLOCK_LEFS="$(REPORT_LEFS)" CLOCK_SDC=$(SDC) \
+  CLOCK_LIBS_SLOW="$(call corner_libs,SS)" CLOCK_LIBS_FAST="$(call corner_libs,FF)"
+REPORT_VIEWS = REPORT_LEFS="$(REPORT_LEFS)" \
+  REPORT_LIBS_SLOW="$(call corner_libs,SS)" REPORT_LIBS_FAST="$(call corner_libs,FF)"
+
+# Skew, insertion and port-register spread of the built tree, placement estimates
+clock-report: $(PNR_BUILD)/8_cts.odb scripts/clock_report.tcl
+	CLOCK_DEF=$(PNR_BUILD)/8_cts.def $(CLOCK_VIEWS) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 \
+	  | tee $(REPORTS)/clock_report_cts.txt | grep '^clock_report'
+
+# The same on the final layout, with sign-off's parasitics
+clock-report-final: $(FINAL_DIR)/rre.def $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) scripts/clock_report.tcl
+	CLOCK_DEF=$(FINAL_DIR)/rre.def $(CLOCK_VIEWS) \
+	  CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 \
+	  | tee $(REPORTS)/clock_report_final.txt | grep '^clock_report'
+
+# Slack per mode and corner of the final layout, with sign-off's parasitics;
+# one session a mode and corner, as sign-off times them
+final-report: $(FINAL_DIR)/rre.def $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) scripts/final_report.tcl
+	@mkdir -p $(REPORTS)
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(REPORTS)/final_report_$${mode}_$$corner.txt; \
+	  REPORT_DEF=$(FINAL_DIR)/rre.def $(REPORT_VIEWS) REPORT_CORNERS=$$corner \
+	    REPORT_MODE=$$mode REPORT_SDC=constraints/rre_$$mode.sdc \
+	    REPORT_SPEF_SLOW=$(ECO_SPEF_SLOW) REPORT_SPEF_FAST=$(ECO_SPEF_FAST) \
+	    openroad -no_init -exit scripts/final_report.tcl > $$log 2>&1 \
+	    || { grep '^final_report' $$log; exit 1; }; \
+	  grep '^final_report' $$log; \
+	done; done
