@@ -1,6 +1,9 @@
 # Sign-off of rre: the implementation's part
 include = "signoff/rre.limits.toml"
 design = "design.json"
+# The per-register clock audit of 17,000 flops and the checks on a DEF with 700,000 fill cells
+# outrun the default time-outs on this machine
+patience = 4
 
 [files]
 synth = "build/synth/rre.v"
