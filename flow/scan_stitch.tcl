@@ -86,6 +86,37 @@ proc is_sync_first_stage {inst domain_of} {
   return 0
 }
 
+# Second stage of a synchroniser: the one flop whose D pin the first stage
+# reaches through repeaters; empty if there is not exactly one
+proc sync_second_stage {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set hop 0} {$hop < 8 && [llength $nets] > 0} {incr hop} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[is_scan_flop $cell] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $cell
+        } elseif {[is_repeater $cell]} {
+          lappend next [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $found] != 1} {
+    return {}
+  }
+  return [lindex $found 0]
+}
+
 # Centre of an instance in microns
 proc centre {inst} {
   set box [$inst getBBox]
@@ -139,6 +170,22 @@ foreach inst $flops {
   dict set first_stage $inst [is_sync_first_stage $inst $domain_of]
 }
 
+# Pair each synchroniser's first stage with its second stage, which the
+# chain must reach next: the first stage then feeds one flop and nothing
+# else, through D and SI alike (sign-off's crossing rule)
+set second_of [dict create]
+set is_second [dict create]
+foreach inst $flops {
+  if {[dict get $first_stage $inst]} {
+    set second [sync_second_stage $inst]
+    if {$second eq "" || [dict get $domain_of $second] ne [dict get $domain_of $inst]} {
+      error "scan_stitch: synchroniser first stage [$inst getName] has no single second stage in its domain"
+    }
+    dict set second_of $inst $second
+    dict set is_second $second 1
+  }
+}
+
 # Cut the flops into bands of equal count from south to north
 set by_y {}
 foreach inst $flops {
@@ -165,7 +212,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set keyed [lsort -integer -index 1 $keyed]
   set order {}
   foreach entry $keyed {
-    lappend order [lindex $entry 0]
+    set inst [lindex $entry 0]
+    if {[dict exists $is_second $inst]} {
+      continue
+    }
+    lappend order $inst
+    if {[dict exists $second_of $inst]} {
+      lappend order [dict get $second_of $inst]
+    }
   }
   # End no chain on a synchroniser's first stage: swap the last flop with the
   # nearest earlier flop of its domain that is not one

@@ -125,6 +125,6 @@ output_ns = [0.0, 0.460]
 
 # Power and IR drop: the workload run's steady window, which the bench prints
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
