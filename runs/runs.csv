@@ -1,0 +1,11 @@
+run,commit,stage_reached,wns_setup_ss_ps,tns_setup_ps,hold_ff_ps,overflow_tracks,drc,area_um2,record
+synth-ctx64,before b03da7d,synthesis (N_CTX 64),+8 (estimate),0,,,,"cells 8,100; macros 24,033",sizing.rst
+synth-ctx74,b03da7d,synthesis (N_CTX 74),+8 (estimate),0,,,,"cells 8,930; macros 24,532",sizing.rst
+function-1,b03da7d,"bench, coverage; mutants stopped",,,,,,,mutants-b2.rst
+function-2,45200ce,"bench, coverage, mutants",,,,,,,mutants-b2.rst
+place-1,7490d76,detailed placement (N_CTX 64 by the synthesis default then),+18.0,0,,,,"core 63,151",
+backend-trial,working tree before b03da7d,routed and filled (N_CTX 74; scripts of 1488aa2 in trial),+92.6 (sign-off),0,+3.2 (sign-off),,0,"cells 10,805",flow-1.rst
+flow-1,1488aa2,GDS and views (N_CTX 74),+88.1,0,+3.5,4 (global route),0,"core 64,404; cells 8,937 at placement",flow-1.rst
+signoff-1,e651a89,whole sign-off on flow-1,see signoff-1.rst,,,,,,signoff-1.rst
+flow-2,102d89d,GDS (N_CTX 74),+93.3,0,+3.2,6 (global route),0,"core 64,404; final cells 11,788 (56.80%)",flow-1.rst
+signoff-2,102d89d,"sign-off --only crossings,power,ir,slack",+110.3 (sign-off),0,+0.1 (sign-off),,,"power 252.9 mW; IR VDD 2.10%, VSS 1.70%",signoff-1.rst
