@@ -38,6 +38,39 @@ Results by stage
 
 Shift mode met setup by more than 4.4 ns at both corners, and hold after the ECO round.
 
+Worst placed paths by class
+---------------------------
+
+Slow corner, ideal clocks, scan flops and clock gates in, from ``runs/flow-2/timing_classes.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - Worst endpoint
+   * - chain loop (link RAM out to the next link read)
+     - +259.0
+     - link RAM 2 read data to link RAM 2 write enable
+   * - slice hop, write (allocator to the slice write registers)
+     - +232.7
+     - free-list count to a slice's write index
+   * - slice hop, read (L register to the slice address copies)
+     - +667.9
+     - ``u_drain.l_entry_q`` to a slice's read index
+   * - C stage (macro to the egress data registers)
+     - +537.0
+     - cell-store read data to ``eg_data_q``
+   * - C stage (any path to the egress data registers)
+     - +222.9
+     - completion select to ``eg_data_q``
+   * - ports in / out
+     - +278.5 / +288.0
+     - credit inputs; ``scan_out`` and ``in_ready``
+   * - all
+     - +28.8
+     - link write buffer forwarding
+
 What the run decided
 --------------------
 
