@@ -45,9 +45,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 \
 # between its macros
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 \
   -offset [expr {$cluster_offset + 0.3}] -number_of_straps [expr {int(ceil(($cluster_ux - $cluster_lx) / 2.16))}]
-# M8 and M9: power only, 1.6 um wide every 21.6 um
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9: power only, 1.6 um wide every 10.8 um. At 21.6 um the static
+# drop over the register-file cluster read 2.10% on VDD against the 2% limit
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 # Vias; cut pitches above M6 keep the via spacing rules (V6, V7 0.078 um; V8 0.114 um)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
