@@ -9,3 +9,5 @@ flow-1,1488aa2,GDS and views (N_CTX 74),+88.1,0,+3.5,4 (global route),0,"core 64
 signoff-1,e651a89,whole sign-off on flow-1,see signoff-1.rst,,,,,,signoff-1.rst
 flow-2,102d89d,GDS (N_CTX 74),+93.3,0,+3.2,6 (global route),0,"core 64,404; final cells 11,788 (56.80%)",flow-1.rst
 signoff-2,102d89d,"sign-off --only crossings,power,ir,slack",+110.3 (sign-off),0,+0.1 (sign-off),,,"power 252.9 mW; IR VDD 2.10%, VSS 1.70%",signoff-1.rst
+flow-3,3a0f5cb,GDS (M8/M9 pitch 10.8 um),+62.0 (router extraction),0,+3.1,,0,"core 64,404",signoff-1.rst
+signoff-3,3a0f5cb,"sign-off --only power,ir,routing,grid",,,,,,"power 253.0 mW; IR VDD 0.97%, VSS 1.01%",signoff-1.rst

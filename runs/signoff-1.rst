@@ -23,7 +23,7 @@ Check results as the runs printed them (``runs/signoff-1/verdict.txt``, ``runs/s
    * - crossings
      - FAIL, 3 of 5
      - PASS, 5 of 5
-   * - placement, grid, equiv, rtl, lvs, macros
+   * - placement, grid, equiv, rtl, lvs, macros, routing, gatesim
      - PASS
      -
    * - parasitics, electrical, corners
@@ -66,9 +66,11 @@ VSS read 1.70%.
 The worst point is a free-list RAM in the register-file cluster, the case of design review R11.
 The macro power in this figure is the memories' Liberty power from the workload plus the figures of the requirements (8 mW a cell-store macro, 3 mW a register file), which sign-off adds to each instance: 230.9 mW against the 152 mW that the requirements' figures alone give.
 
-The next step is denser M8 and M9 straps over the cluster; it is open in ``signoff/pending``.
+The M8 and M9 straps were then placed every 10.8 um instead of 21.6 um (commit 3a0f5cb, layout ``flow-3``).
+``signoff-3`` (``--only power,ir,routing,grid`` on ``flow-3``): ir PASS, VDD 0.97%, VSS 1.01%, over 47 and 48 pin shapes on M9; power 253.0 mW; routing and grid PASS.
+The layout's other checks were not rerun on ``flow-3``. The flow's own extraction there reads setup +62.0 ps at SS and hold +3.1 ps at FF after the ECO round, against +93.3 ps and +3.2 ps on ``flow-2``. The added M7-to-M8 vias are the likely cause, through a changed M7 routing; the paths were not compared.
 
 Not judged
 ----------
 
-When this record was written, ``signoff-1`` had not finished gatesim, mutants, routing, drc, clocks, sdc, constrained, exceptions, goals and record, so the record gives no verdict for them. The clock tree was measured by the project's own ``clock-report-final`` instead (README).
+When this record was written (after 5,000 s of the run), ``signoff-1`` had not finished mutants, drc, clocks, sdc, constrained, exceptions, goals and record, so the record gives no verdict for them. The clock audit and the DRC deck were still running; ``mutants``, ``sdc``, ``constrained`` and ``exceptions`` passed in CI and in the early check on the stitched placement, which is not the same as a verdict on the final layout. ``record`` has no ``runs/signoff.csv`` to compare with yet, because no whole run has ended with ``--record``. The clock tree was measured by the project's own ``clock-report-final`` instead (README).

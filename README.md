@@ -12,7 +12,7 @@ The picture is the routed layout before fill, from the flow run `flow-2` (commit
 
 The design is **not signed off**.
 The first whole sign-off run (`signoff-1`, layout of commit e651a89) ended SIGNOFF FAIL.
-Its failures and what followed are in [runs/signoff-1.rst](runs/signoff-1.rst); the items still open stand in [signoff/pending](signoff/pending).
+Its failures and what followed are in [runs/signoff-1.rst](runs/signoff-1.rst). Every failure that a sign-off run has shown has a fix that a later run passed. [signoff/pending](signoff/pending) holds the one known miss, the `record` check; the checks that no run has judged on the final layout are listed below.
 
 Closed:
 - Full-size RTL of every unit, with N_CTX set to 74 by the synthesised cell count ([runs/sizing.rst](runs/sizing.rst)).
@@ -23,7 +23,9 @@ Closed:
 - The flow from RTL to GDS and the hand-off views, from a clean checkout in about 8 minutes.
 
 Open:
-- Static IR drop on VDD: 2.10% against the 2% limit, over the register-file cluster (`signoff-2`); listed in `signoff/pending`.
+- The whole sign-off has not been rerun on the final layout (`flow-3`, commit 3a0f5cb, denser M8/M9 straps). There, sign-off judged power, ir, routing and grid (all PASS, `signoff-3`); the flow's own extraction reads setup +62.0 ps at SS and hold +3.1 ps at FF. Timing, crossings and the other figures in the table are from `flow-2` and `signoff-1`/`signoff-2`.
+- `runs/signoff.csv` is not recorded yet (no whole run has ended with `--record`), so sign-off's `record` check cannot pass.
+- No IR-drop map has been drawn; the per-segment voltages are in sign-off's `ir/` folder of the run.
 - Checks of the whole run `signoff-1` that had not ended when this commit was made are listed in [runs/signoff-1.rst](runs/signoff-1.rst) as not judged.
 - Three mutants survive the bench (the bars are met): the free-list RAM's scan enable gating, the skid buffer's ready term, and the reset of one write-back register. Their analysis is in [runs/mutants-b2.rst](runs/mutants-b2.rst).
 - Hold repair adds about 6,400 buffers, most on the ingress ports' minimum-delay paths.
@@ -47,7 +49,7 @@ Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sig
 | outline | 4:1 | 518.400 x 129.600 um (4.000:1), die 67,184.6 um2 | `flow-2` |
 | starting utilisation | 52% | 51.97% (final 56.80%) | `flow-2` |
 | signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-2`, floorplan check |
-| static IR drop per rail | <= 2% | VDD 2.10% (14.7 mV at a free-list RAM), VSS 1.70%: **missed on VDD** | `signoff-2` ir |
+| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01% (2.10% on VDD before the M8/M9 pitch was halved, `signoff-2`) | `signoff-3` ir, commit 3a0f5cb |
 | SLVT share of cells | <= 32% | 5.14% (3,363 of 65,483 cells of the final netlist) | `scripts/slvt_share.tcl` |
 | scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 545 flops (0.6%); flush passes | floorplan check, `scan-flush` |
 | port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 20.0 ps at FF | `clock-report-final`, `flow-2` |
