@@ -5,7 +5,7 @@ module rre_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Shift mode of the contract, Clocks, modes: both clocks 100 MHz in phase
+  // Shift mode of the interface specification: both clocks 100 MHz in phase
   localparam real SHIFT_PERIOD = 10.0;
   localparam int CHAINS = 32;
 

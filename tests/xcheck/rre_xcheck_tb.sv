@@ -5,7 +5,7 @@ module rre_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Clock periods of the contract, Clocks
+  // Clock periods of the interface specification, Clocks
   localparam real CORE_PERIOD = 1.1428;
   localparam real REG_PERIOD = 10.0;
 
