@@ -239,7 +239,7 @@ unit:
 	tests/unit/run.sh $(BUILD)/unit
 
 # CI: every step runs; .ci/run counts the steps that pass and fail
-CI_STEPS := function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit
+CI_STEPS := function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -334,3 +334,34 @@ final-report: $(FINAL_DIR)/rre.def $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) scripts/fin
 	    || { grep '^final_report' $$log; exit 1; }; \
 	  grep '^final_report' $$log; \
 	done; done
+
+# IR-drop map of sign-off's static analysis of the final layout: a panel a
+# rail over the die, and the worst drop over the die and the register-file
+# cluster (design review R11). Reads the ir folder of the last sign-off run
+IR_MAP_DIR ?= $(SIGNOFF_OUT)/ir
+IR_MAP_PNG ?= $(REPORTS)/ir_map.png
+.PHONY: ir-map ir-map-cases
+ir-map: $(FINAL_DIR)/rre.def scripts/ir_map.tcl
+	@mkdir -p $(REPORTS)
+	IR_DIR=$(IR_MAP_DIR) DEF=$(FINAL_DIR)/rre.def MACRO_LEFS="$(MACRO_LEFS)" \
+	  PNG=$(IR_MAP_PNG) REPORT=$(REPORTS)/ir_map.txt tclsh scripts/ir_map.tcl
+	cat $(REPORTS)/ir_map.txt
+
+# The map on a small layout: a good input passes, each deliberately wrong
+# input (tests/cases/ir_map/*/expect names the message) stops it
+IR_MAP_CASES := $(sort $(dir $(wildcard tests/cases/ir_map/*/expect)))
+ir-map-cases: scripts/ir_map.tcl
+	@mkdir -p $(BUILD)/ir-map-cases
+	@fail=0; for c in $(IR_MAP_CASES); do \
+	  name=$$(basename $$c); expect=$$(cat $$c/expect); \
+	  log=$(BUILD)/ir-map-cases/$$name.log; \
+	  IR_DIR=$$c DEF=tests/cases/ir_map/rre.def MACRO_LEFS="$(MACRO_LEFS)" \
+	    PNG=$(BUILD)/ir-map-cases/$$name.png REPORT=$(BUILD)/ir-map-cases/$$name.txt \
+	    tclsh scripts/ir_map.tcl > $$log 2>&1; rc=$$?; \
+	  if [ "$$expect" = "pass" ]; then \
+	    if [ $$rc -eq 0 ]; then echo "case $$name: map drawn as expected"; \
+	    else echo "case $$name: map failed (exit $$rc)"; fail=1; fi; \
+	  elif [ $$rc -ne 0 ] && grep -qF "$$expect" $$log; then \
+	    echo "case $$name: map stopped as expected ($$expect)"; \
+	  else echo "case $$name: map did not stop with '$$expect' (exit $$rc)"; fail=1; fi; \
+	done; exit $$fail
