@@ -380,6 +380,11 @@ Stalls
 * the link write buffer is full (two link writes waiting, see "Where requests meet"),
 * ``clk_core`` is in reset.
 
+A beat waits on an edge when one of the first three reasons holds for it on that edge.
+``in_ready`` is 1 after every edge on which no beat waits, outside the reset's edges L+2 to H+1.
+So ``in_ready`` is 1 again after the edge that stores or drops the waiting beat, and the next beat can transfer on the edge after it.
+When a fresh context's aborted completion is the last of its conditions to hold, its first beat no longer waits on the edge after the one that loads that completion into the ``eg_*`` registers.
+
 Egress
 ------
 

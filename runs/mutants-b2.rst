@@ -48,9 +48,26 @@ The prefetch entries, which were an unpacked array written twice in one process,
 Survivors
 ---------
 
-Three mutants survive on 89e5715; the bars of 26 in 30 and 14 in 20 are met.
-No better test for them was written yet.
+Three mutants survived on 89e5715; the bars of 26 in 30 and 14 in 20 were met.
+Two better tests followed, with no change to the RTL:
 
-- 12: ``!scan_en`` stuck at 1 in the free-list RAM's write enable (``rtl/rre_free_ram.sv``). It shows only while ``scan_en`` is 1, and the interface specification leaves functional traffic during ``scan_en`` undefined, so no run drives it.
-- 16: ``ready_q`` stuck at 1 in the skid buffer's count (``rtl/rre_in.sv``). It keeps ``in_ready`` low one cycle longer after some stalls. No check bounds ``in_ready``'s recovery cycle by cycle, and the throughput runs do not stall often enough to fall under their bound.
-- 101: the reset of ``u_drain.wb_valid_q`` stuck inactive. The register copies ``wbc_valid_q``, which is itself reset, so after the second reset cycle it is 0 either way; the specification's minimum reset of 30 ns covers that.
+- 12: ``!scan_en`` stuck at 1 in the free-list RAM's write enable (``rtl/rre_free_ram.sv``).
+  The interface specification, Modes, disables the memories in shift mode.
+  The memory models now raise an error on a read or write enable at a clock edge more than 5 ns after the one before; only shift mode runs ``clk_core`` at 100 MHz.
+  The ``reset`` run ends with a shift phase: traffic until cells are freed every cycle, ``scan_en`` high, 400 edges of both clocks at 100 MHz in phase with ``rst_n`` high, then a reset of both domains and traffic again.
+  Caught by ``test=reset,seed=9``.
+- 16: ``ready_q`` stuck at 1 in the skid buffer's count (``rtl/rre_in.sv``).
+  It keeps ``in_ready`` low one cycle longer after some stalls.
+  The interface specification, Stalls, now states that ``in_ready`` is 1 after every edge on which no beat waits; the bench checks that rule on every edge where no stall reason can hold.
+  Caught by ``test=abort,seed=6`` (``in_ready`` low after an edge on which no beat could wait).
+- 101: the reset of ``u_drain.wb_valid_q`` stuck inactive.
+  No legal stimulus shows it.
+  The register only delays ``wbc_valid_q``, which is reset, so the mutant differs from the RTL on one edge at most: it may hold 1 after edge L+2 of a ``clk_core`` reset, where the RTL holds 0.
+  Its only reader is the context table, on edge L+3.
+  If the reset lasts two edges or more, every register there that the write-back drives and that has a reset takes its reset value on L+3, since reset comes first.
+  If one ``clk_core`` edge samples a short pulse, which the interface specification allows (Reset, Both domains and a short pulse), the stray write-back on L+3 clears flags that are already 0 and loads a context's head, PSN and byte total, which carry no reset.
+  The reset has disabled every context, so that context's next push is fresh and reloads its PSN and total, and a push into an empty chain reloads its head, before any of them is read.
+  A stopped ``clk_core`` adds no case, since a reset acts only on edges.
+  A scratch run of 840 one-edge ``clk_core`` resets at scattered points of chain walks (not part of the bench) passed on the mutant; the mutant's register differed from the RTL's after one of those resets, with no difference at the ports.
+
+Sign-off's mutant check on the bench of this change (``--only mutants``, 399 s): all 30 of 30 caught (100%, bar 85%), control 19 of 20 caught (95%, bar 70%); survivor 101.

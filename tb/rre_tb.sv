@@ -59,7 +59,7 @@ module rre_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
-  // Scan, held off
+  // Scan, off outside the shift test
   logic        scan_en = 1'b0;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
@@ -96,6 +96,27 @@ module rre_tb;
   bit     expect_ready = 0;
   bit     zero_check_on = 1;
 
+  // Port checks off from shift mode to the end of the next reset
+  bit     judging = 1;
+
+  // Shift-mode clocks: clk_core follows clk_reg at 100 MHz, in phase
+  bit     shift_clocks = 0;
+
+  // Ready rule: histories by edge, newest written each edge
+  localparam int HIST = 64;
+  localparam int READY_DELAY = 5;
+  localparam int LINK_BEFORE = 16;
+  localparam int LINK_AFTER = 4;
+  localparam int READY_OCCUPANCY = 200;
+  bit     ready_after [HIST];
+  bit     pl_loaded [HIST];
+  bit     calm [HIST];
+  bit     fresh_wait [128];
+  int     fresh_seq [128];
+  bit     enable_busy = 0;
+  longint enable_busy_until = 0;
+  longint ready_checked = 0;
+
   // Latest port events for the latency measurements
   longint last_xfer_edge = -1;
   longint last_pl_edge = -1;
@@ -103,9 +124,10 @@ module rre_tb;
   longint last_ret_edge [2] = '{-1, -1};
   longint egress_idle_edges = 0;
 
-  wire eg_live = started && core_hist[0] && core_hist[1] && core_hist[2];
-  wire in_live = started && rst_n && core_hist[0] && core_hist[1];
-  wire reg_checking = started && !(!reg_hist[2] && reg_hist[3]);
+  wire eg_live = started && judging && core_hist[0] && core_hist[1] && core_hist[2];
+  wire in_live = started && judging && rst_n && core_hist[0] && core_hist[1];
+  wire dma_live = started && core_hist[0] && core_hist[1] && core_hist[2];
+  wire reg_checking = started && judging && !(!reg_hist[2] && reg_hist[3]);
 
   // Design under test
   rre dut (
@@ -156,7 +178,7 @@ module rre_tb;
   rre_dma u_dma (
     .clk        (clk_core),
     .clear      (!rst_n),
-    .active     (eg_live),
+    .active     (dma_live),
     .eg_valid   (eg_valid),
     .eg_vc      (eg_vc),
     .eg_crd_pl  (eg_crd_pl),
@@ -178,8 +200,13 @@ module rre_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      #(core_period / 2.0);
-      clk_core = ~clk_core;
+      if (shift_clocks) begin
+        @(clk_reg);
+        clk_core = clk_reg;
+      end else begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -204,6 +231,9 @@ module rre_tb;
 
   // Clear the port-level credit bookkeeping, as a reset of clk_core does
   function automatic void clear_port_state();
+    for (int c = 0; c < 128; c++) begin
+      fresh_wait[c] = 0;
+    end
     for (int vc = 0; vc < 2; vc++) begin
       launched[vc] = 0;
       returned[vc] = 0;
@@ -221,6 +251,49 @@ module rre_tb;
     end
   endfunction
 
+  // Ready rule (the interface specification, Stalls): in_ready is 1 after every edge on
+  // which no beat waits. The bench judges only edges on which no reason can hold:
+  // - out of reset, no enable write in flight, no beat held back by the model
+  // - at most READY_OCCUPANCY cells stored, so each bank of 256 cells has free cells
+  //   (the architecture plan, Memories)
+  // - no fresh context's first beat still waiting (Fresh contexts, Stalls)
+  // - no payload beat loaded from LINK_BEFORE edges before to LINK_AFTER edges after,
+  //   so no link read (3 edges before its beat loads, the architecture plan, Pipelines)
+  //   can fill the link write buffer
+  task automatic check_ready_rule(longint j);
+    longint t;
+    bit waiting_fresh;
+    bit quiet_links;
+
+    // Record this edge's ready, payload and calm state
+    ready_after[(j - 1) % HIST] = (in_ready === 1'b1);
+    pl_loaded[(j - 1) % HIST] = (eg_valid === 1'b1 && eg_vc === 1'b0);
+    waiting_fresh = 0;
+    for (int c = 0; c < 128; c++) begin
+      waiting_fresh = waiting_fresh | fresh_wait[c];
+    end
+    calm[j % HIST] = started && judging && rst_n === 1'b1 && (&core_hist[3:0]) && !model.hold
+                     && model.occupancy <= READY_OCCUPANCY && !waiting_fresh
+                     && !enable_busy && j > enable_busy_until;
+
+    // Judge the edge whose link window has passed
+    t = j - READY_DELAY;
+    if (t < LINK_BEFORE + 1 || !calm[t % HIST]) begin
+      return;
+    end
+    quiet_links = 1;
+    for (longint k = t - LINK_BEFORE; k <= t + LINK_AFTER; k++) begin
+      quiet_links = quiet_links && !pl_loaded[k % HIST];
+    end
+    if (!quiet_links) begin
+      return;
+    end
+    ready_checked++;
+    if (!ready_after[t % HIST]) begin
+      fail($sformatf("in_ready low after edge %0d, on which no beat could wait", t));
+    end
+  endtask
+
   // Watch the clk_core ports on every edge
   always @(posedge clk_core) begin
     longint j;
@@ -236,12 +309,12 @@ module rre_tb;
         fail("eg_valid high while clk_core is in reset");
       end
     end
-    if (started && (^{in_ready, eg_valid}) === 1'bx) begin
+    if (started && judging && (^{in_ready, eg_valid}) === 1'bx) begin
       fail("in_ready or eg_valid unknown");
     end
 
     // Check the idle egress fields
-    if (started && zero_check_on && eg_valid === 1'b0 && !(!core_hist[2] && core_hist[3])) begin
+    if (started && judging && zero_check_on && eg_valid === 1'b0 && !(!core_hist[2] && core_hist[3])) begin
       if ({eg_vc, eg_ctx, eg_bytes, eg_last} !== '0 || eg_data !== '0) begin
         fail("eg_* fields not 0 while eg_valid is 0");
       end
@@ -263,9 +336,19 @@ module rre_tb;
         payload_beats++;
         last_pl_edge = j - 1;
         last_pl_ctx = int'(eg_ctx);
+
+        // End a fresh wait once the new read's first cell has left
+        if (fresh_wait[eg_ctx] && model.sent_of(int'(eg_ctx)) > fresh_seq[eg_ctx]) begin
+          fresh_wait[eg_ctx] = 0;
+        end
       end else begin
         message = model.completion(int'(eg_ctx), eg_data, eg_bytes, eg_last);
         cpl_beats++;
+
+        // End a fresh wait on the edge after its aborted completion loads
+        if (eg_data[65:64] == 2'd2) begin
+          fresh_wait[eg_ctx] = 0;
+        end
       end
       if (message != "") begin
         fail(message);
@@ -303,6 +386,11 @@ module rre_tb;
 
     // Give the beat transferred on this edge to the model
     if (in_live && in_valid === 1'b1 && in_ready === 1'b1) begin
+      // Mark a fresh context's first beat, which may wait
+      if (int'(in_ctx) < n_ctx && !model.hold && model.enabled[in_ctx] && model.fresh[in_ctx]) begin
+        fresh_wait[in_ctx] = 1;
+        fresh_seq[in_ctx] = model.stored_cells[in_ctx];
+      end
       void'(model.ingress(in_ctx, in_psn, in_bytes, in_last, in_data));
       xfers++;
       last_xfer_edge = j;
@@ -316,6 +404,9 @@ module rre_tb;
       u_transport.flush();
       clear_port_state();
     end
+
+    // Check the ready rule on the edge READY_DELAY edges back
+    check_ready_rule(j);
 
     core_hist <= {core_hist[6:0], rst_n};
     edge_n <= edge_n + 1;
@@ -387,11 +478,23 @@ module rre_tb;
     end
     // Apply an enable change before the block can act on it
     if (write && addr >= CTX_ENABLE0 && addr <= CTX_ENABLE0 + 2) begin
+      enable_busy = 1;
       apply_write(addr, data);
     end
     u_reg.access(write, 8'(addr), data, value);
     if (write && !(addr >= CTX_ENABLE0 && addr <= CTX_ENABLE0 + 2)) begin
       apply_write(addr, data);
+    end
+
+    // End the fresh wait of a context that the write disabled: its beat is dropped
+    if (write && addr >= CTX_ENABLE0 && addr <= CTX_ENABLE0 + 2) begin
+      for (int i = 0; i < 32; i++) begin
+        if (!data[i]) begin
+          fresh_wait[32 * (addr - CTX_ENABLE0) + i] = 0;
+        end
+      end
+      enable_busy = 0;
+      enable_busy_until = edge_n + 8;
     end
   endtask
 
@@ -735,9 +838,11 @@ module rre_tb;
       "regs": test_regs();
       "reset": test_reset();
       "random": test_random();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    note($sformatf("ready rule judged on %0d edges", ready_checked));
     $display("BENCH PASS");
     $finish;
   end

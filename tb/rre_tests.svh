@@ -1020,6 +1020,93 @@ task automatic test_reset();
   reg_expect(PL_CREDIT_LIMIT, 32'd12, "clk_core registers kept");
   set_limits(16, 16);
   drain("reset");
+
+  // Shift mode in mid-traffic, then a reset
+  test_shift();
+endtask
+
+// Shift mode with traffic in flight; the memory models check that no memory is enabled
+// (the interface specification, Modes)
+task automatic test_shift();
+  longint sent_before;
+  longint shift_in;
+  longint shift_out;
+  longint shift_edges;
+  real last_rise;
+  int saved_capacity [2];
+  logic [23:0] psn;
+
+  // Run traffic so that the drain frees cells on every cycle
+  note("traffic before shift mode");
+  u_dma.delay[0] = 0;
+  u_dma.delay[1] = 0;
+  set_limits(16, 16);
+  reg_write(CTX_ENABLE0, 32'h0000_0000);
+  reg_write(CTX_ENABLE0, 32'h0000_FFFF);
+  for (int c = 0; c < 16; c++) begin
+    u_transport.source.auto_start(c, 24'(next_random()));
+  end
+  u_transport.source.auto_contexts = 16;
+  u_transport.source.auto_read_cells = 20;
+  u_transport.source.auto_packet_beats = 8;
+  u_transport.gap_percent = 0;
+  u_transport.source.auto_on = 1;
+  cycles(900);
+  sent_before = payload_beats;
+  cycles(100);
+  if (payload_beats - sent_before < 50 || model.occupancy < 16) begin
+    fail($sformatf("bench: %0d payload beats in 100 cycles and %0d cells stored before shift mode", payload_beats - sent_before,
+                   model.occupancy));
+  end
+
+  // Enter shift mode: scan_en high, then both clocks at 100 MHz in phase; rst_n stays high
+  note($sformatf("shift mode with %0d cells stored and payload leaving", model.occupancy));
+  saved_capacity[0] = u_dma.capacity[0];
+  saved_capacity[1] = u_dma.capacity[1];
+  u_dma.capacity[0] = 1 << 20;
+  u_dma.capacity[1] = 1 << 20;
+  between_edges();
+  judging = 0;
+  scan_en = 1'b1;
+  cycles(4);
+  shift_clocks = 1;
+  shift_edges = 0;
+  shift_in = 0;
+  shift_out = 0;
+  last_rise = $realtime;
+  while (shift_edges < 400) begin
+    @(posedge clk_core);
+    if ($realtime - last_rise > 5.0) begin
+      shift_edges++;
+    end
+    last_rise = $realtime;
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      shift_in++;
+    end
+    if (eg_valid === 1'b1) begin
+      shift_out++;
+    end
+  end
+
+  // Return to the functional clocks, then leave shift mode and reset the whole block
+  shift_clocks = 0;
+  cycles(8);
+  between_edges();
+  scan_en = 1'b0;
+  u_transport.source.auto_on = 0;
+  reset_both(40.0);
+  u_dma.capacity[0] = saved_capacity[0];
+  u_dma.capacity[1] = saved_capacity[1];
+  judging = 1;
+  note($sformatf("shift mode: %0d edges of 10 ns, %0d beats in and %0d beats out at the ports", shift_edges, shift_in, shift_out));
+
+  // Check that the block works after the reset
+  check_registers_at_rest("after shift mode and a reset");
+  reg_write(CTX_ENABLE0, 32'h0000_00FF);
+  for (int c = 0; c < 8; c++) begin
+    psn = send_read(c, 24'(next_random()), pick(1, 40), 8, 7'(pick(1, 64)));
+  end
+  drain("after shift mode");
 endtask
 
 // Random mixed traffic

@@ -27,4 +27,18 @@ module fakeram_256x128 (
     end
   end
 
+  // Shift mode (the interface specification, Modes): clk_core runs at 100 MHz only in
+  // shift mode, where the memories are disabled; the functional period is 1.1428 ns.
+  // Take an edge more than 5 ns after the last as a shift edge.
+  realtime last_rise = 0.0;
+  bit      risen = 0;
+
+  always @(posedge clk) begin
+    if (risen && $realtime - last_rise > 5.0ns && ce_in !== 1'b0) begin
+      $error("fakeram_256x128: enabled in shift mode, we_in %b, address %0d", we_in, addr_in);
+    end
+    risen = 1;
+    last_rise = $realtime;
+  end
+
 endmodule

@@ -39,4 +39,28 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Shift mode (the interface specification, Modes): clk_core runs at 100 MHz only in
+  // shift mode, where the memories are disabled; the functional period is 1.1428 ns.
+  // Take an edge more than 5 ns after the last as a shift edge.
+  realtime last_rclk = 0.0;
+  realtime last_wclk = 0.0;
+  bit      rclk_risen = 0;
+  bit      wclk_risen = 0;
+
+  always @(posedge rclk) begin
+    if (rclk_risen && $realtime - last_rclk > 5.0ns && ren_in !== 1'b0) begin
+      $error("fakeregfile_64x64: read enabled in shift mode, word %0d", raddr_in);
+    end
+    rclk_risen = 1;
+    last_rclk = $realtime;
+  end
+
+  always @(posedge wclk) begin
+    if (wclk_risen && $realtime - last_wclk > 5.0ns && wen_in !== 1'b0) begin
+      $error("fakeregfile_64x64: write enabled in shift mode, word %0d", waddr_in);
+    end
+    wclk_risen = 1;
+    last_wclk = $realtime;
+  end
+
 endmodule
