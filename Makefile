@@ -151,23 +151,17 @@ export FINAL_DIR
 # Shift-mode constraints: from the tree on, both modes are timed and repaired
 SHIFT_SDC ?= constraints/rre_shift.sdc
 # Sign-off's extracted parasitics of the layout in $(FINAL_DIR), read by the
-# ECO stage and the final reports when a sign-off run has written them; the
-# ECO stage takes the router's own extraction otherwise
+# final reports (not by any stage, so that a build depends on committed files
+# alone)
 SIGNOFF_OUT ?= $(BUILD)/signoff/rre
-ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
-ECO_SPEF_FILES := $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+SIGNOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 # The checkpoint that the finish stage takes: the ECO round on the routed layout
 FINAL_FROM ?= $(PNR_BUILD)/10_eco.odb
 export SHIFT_SDC
-ifeq ($(words $(ECO_SPEF_FILES)),2)
-export ECO_SPEF_SLOW ECO_SPEF_FAST
-else
-unexport ECO_SPEF_SLOW ECO_SPEF_FAST
-endif
 $(eval $(call stage,8_cts,cts,$(PNR_BUILD)/7_place_detail.odb,))
 $(eval $(call stage,9_route,route,$(PNR_BUILD)/8_cts.odb,))
-$(eval $(call stage,10_eco,eco,$(PNR_BUILD)/9_route.odb,$(ECO_SPEF_FILES)))
+$(eval $(call stage,10_eco,eco,$(PNR_BUILD)/9_route.odb,))
 $(eval $(call stage,11_final,finish,$(FINAL_FROM),))
 
 cts: $(PNR_BUILD)/8_cts.odb
@@ -315,21 +309,21 @@ clock-report: $(PNR_BUILD)/8_cts.odb scripts/clock_report.tcl
 	  | tee $(REPORTS)/clock_report_cts.txt | grep '^clock_report'
 
 # The same on the final layout, with sign-off's parasitics
-clock-report-final: $(FINAL_DIR)/rre.def $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) scripts/clock_report.tcl
+clock-report-final: $(FINAL_DIR)/rre.def $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) scripts/clock_report.tcl
 	CLOCK_DEF=$(FINAL_DIR)/rre.def $(CLOCK_VIEWS) \
-	  CLOCK_SPEF_SLOW=$(ECO_SPEF_SLOW) CLOCK_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  CLOCK_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) CLOCK_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
 	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(REPORTS)/clock_report_final.txt | grep '^clock_report'
 
 # Slack per mode and corner of the final layout, with sign-off's parasitics;
 # one session a mode and corner, as sign-off times them
-final-report: $(FINAL_DIR)/rre.def $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) scripts/final_report.tcl
+final-report: $(FINAL_DIR)/rre.def $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) scripts/final_report.tcl
 	@mkdir -p $(REPORTS)
 	for mode in func shift; do for corner in slow fast; do \
 	  log=$(REPORTS)/final_report_$${mode}_$$corner.txt; \
 	  REPORT_DEF=$(FINAL_DIR)/rre.def $(REPORT_VIEWS) REPORT_CORNERS=$$corner \
 	    REPORT_MODE=$$mode REPORT_SDC=constraints/rre_$$mode.sdc \
-	    REPORT_SPEF_SLOW=$(ECO_SPEF_SLOW) REPORT_SPEF_FAST=$(ECO_SPEF_FAST) \
+	    REPORT_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) REPORT_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
 	    openroad -no_init -exit scripts/final_report.tcl > $$log 2>&1 \
 	    || { grep '^final_report' $$log; exit 1; }; \
 	  grep '^final_report' $$log; \

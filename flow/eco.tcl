@@ -1,8 +1,11 @@
 # ECO: repair the last timing and electrical misses on the routed design
-# Input: checkpoint 9_route, and sign-off's extracted parasitics (ECO_SPEF_SLOW
-# and ECO_SPEF_FAST; without them the router's own extraction). Output:
-# checkpoint 10_eco and the reports eco_before.txt, eco_after.txt and
-# eco_drc.rpt.
+# Input: checkpoint 9_route. Output: checkpoint 10_eco and the reports
+# eco_before.txt, eco_after.txt and eco_drc.rpt.
+# Timed on the router's own extraction only. Sign-off's parasitics describe
+# the final layout, whose ECO nets differ from 9_route's: read into this
+# stage they left a clock-gate enable net without its load buffer (0.508 ns
+# of slew at SS in sign-off), and they would make the result depend on an
+# earlier sign-off run instead of committed files alone.
 source [file join [file dirname [info script]] common.tcl]
 set reports $::env(REPORTS)
 
@@ -79,24 +82,13 @@ proc net_pins {block} {
   return $pins
 }
 
-# Parasitics of the given scenes: sign-off's extraction of the same layout,
-# each corner its own file (with one file for both, the fast corner's hold
-# read 6 ps off: signoff help closing, asap7); without it the router's own
-# extraction, for all scenes
+# Parasitics of the given scenes: the router's own extraction, for all scenes
 proc read_parasitics {scenes} {
   global platform
   if {[llength $scenes] == 0} {
     return
   }
-  if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-    set files [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST) \
-      shift_slow $::env(ECO_SPEF_SLOW) shift_fast $::env(ECO_SPEF_FAST)]
-    foreach scene $scenes {
-      read_spef -corner $scene [dict get $files $scene]
-    }
-  } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
 read_db $::env(IN)
@@ -108,11 +100,6 @@ read_parasitics {slow fast}
 load_modes
 set block [ord::get_db_block]
 read_parasitics [lsearch -all -inline [lmap scene [sta::scenes] {$scene name}] shift_*]
-if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-  puts "eco: parasitics from $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
-} else {
-  puts "eco: parasitics from the router's own extraction"
-}
 write_slack [file join $reports eco_before.txt]
 
 # State before the edits: each cell's master, place and status, each net's pins
@@ -122,15 +109,27 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
-# Hold margin 3 ps: on one layout the router's extraction and sign-off's
-# differ by up to 2 ps of hold (-1.1 against +0.6 ps at FF)
-set hold_margin 3
+# Hold margin 5 ps: a chip that times this block flat reads its inner hold
+# 4 to 6 ps worse than the block alone (sign-off's closing notes, asap7), and
+# sign-off read the worst hold 2 to 3 ps under the router's extraction (after
+# a 3 ps margin: +0.1 ps on 102d89d, +0.9 ps on 9c36bbf); on sign-off's
+# parasitics of the layout of 9c36bbf, 27 endpoints at FF lay under 5 ps
+set hold_margin 5
 
 # Repairs on the extracted wires. Cells keep their places and pins and no
 # logic is rebuilt, so that the edits stay few and the router's work small:
 # slew and load first, then setup, then hold where it misses
 global_route -start_incremental
+
+# Slew and load on the nets that case analysis holds constant: in each mode
+# scan_en is a constant, so the timer gives its trees no transition, but they
+# switch between modes and sign-off bounds their slew in every mode (on the
+# layout of 9c36bbf: 14 pins of the inverted scan_en tree at 0.458 ns, limit
+# 0.32 ns at SS, behind a buffer that the tree stage had downsized)
+set_mode func
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -skip_remap -skip_cell_moves -skip_buffer_removal
 repair_timing -hold -hold_missed_only -hold_margin $hold_margin -skip_cell_moves
 
