@@ -103,3 +103,9 @@ Views
 ``make views`` writes the hand-off views into ``build/views``: the abstract LEF, Liberty timing models at the slow (SS) and fast (FF) corners, SPEF, the final netlist and the SDC.
 ``make gds`` writes the GDS into ``build/final``.
 The memories ship a typical Liberty view only, so the views' figures on paths through them rest on that view with a 10% derate and are estimates.
+
+Hold margin
+-----------
+
+The worst hold slack inside the block is +0.9 ps at FF with 10 ps of hold uncertainty, on a scan-chain hop (sign-off run ``signoff-6``, layout ``flow-4``).
+Flat timing at the chip can read hold inside a block some picoseconds worse than the block alone, which this margin does not cover: time the block through its hand-off views.

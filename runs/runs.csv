@@ -11,3 +11,7 @@ flow-2,102d89d,GDS (N_CTX 74),+93.3,0,+3.2,6 (global route),0,"core 64,404; fina
 signoff-2,102d89d,"sign-off --only crossings,power,ir,slack",+110.3 (sign-off),0,+0.1 (sign-off),,,"power 252.9 mW; IR VDD 2.10%, VSS 1.70%",signoff-1.rst
 flow-3,3a0f5cb,GDS (M8/M9 pitch 10.8 um),+62.0 (router extraction),0,+3.1,,0,"core 64,404",signoff-1.rst
 signoff-3,3a0f5cb,"sign-off --only power,ir,routing,grid",,,,,,"power 253.0 mW; IR VDD 0.97%, VSS 1.01%",signoff-1.rst
+signoff-4,9c36bbf,whole sign-off on flow-3 (stopped after 2 h),+74.5 (sign-off),0,+0.9 (sign-off),,,"electrical FAIL: 14 pins of the inverted scan_en tree at 0.458 ns",signoff-4.rst
+signoff-5,working tree after 9c36bbf,"sign-off --only electrical,slack on an ECO round that read signoff-4's parasitics",+74.5 (sign-off),0,+4.7 (sign-off),,,"electrical FAIL: clock-gate enable 0.508 ns",signoff-4.rst
+flow-4,677f52e,GDS (ECO: scan_en slew repair, hold margin 5 ps),+62.0 (router extraction),0,+5.1 (router extraction),,0,"final cells 66,099 (56.92%)",signoff-4.rst
+signoff-6,677f52e,"sign-off --only electrical,slack on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,electrical PASS 13/13,signoff-4.rst

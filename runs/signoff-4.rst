@@ -1,0 +1,74 @@
+Whole sign-off runs on the final layouts
+========================================
+
+``signoff-4`` is a whole run of ``signoff run signoff/rre.toml -j 6 --record`` on the layout of commit 9c36bbf (``flow-3``, built again from a clean checkout: the same DEF, byte for byte).
+``signoff-5`` and ``signoff-6`` are runs of ``--only electrical,slack`` on two ECO rounds that followed it.
+``signoff-7`` is a whole run of ``signoff run signoff/rre.toml -j 6 --record`` on the layout of commit 677f52e (``flow-4``).
+Excerpts of the reports are in ``runs/signoff-4/`` and ``runs/signoff-7/``, written by ``scripts/signoff_excerpt.tcl``.
+
+signoff-4
+---------
+
+Check results as the run printed them (``runs/signoff-4/verdict.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, size, structure, crossings
+     - PASS
+   * - equiv, lvs, placement, rtl, grid
+     - PASS
+   * - electrical
+     - FAIL, 11 of 13: 14 pins over the slew limit at SS in both modes
+   * - parasitics, corners, power, macros, gatesim (24 of 24), ir, routing
+     - PASS
+   * - slack
+     - PASS, 36 of 36; setup +74.5 ps at SS, hold +0.9 ps at FF (worst paths in ``runs/signoff-4/``)
+   * - drc
+     - PASS, 3 of 3 (the deck ran on 136 of the die's 676 windows)
+   * - mutants
+     - PASS, 2 of 2 (survivors 12, 16, 101; this run used the bench of 9c36bbf)
+   * - clocks, sdc, constrained, exceptions, goals, record
+     - not judged: the run was stopped after 2 hours, with the per-register clock audits of ``func`` and ``shift`` at SS still running after 80 minutes, to give memory to ``signoff-7``
+
+**electrical** (``signoff-4``)::
+
+    fail slew/func/SS: 14 pins over; worst _055057_/A 0.4583 ns (at most 0.32), _054902_/A 0.4583 ns (at most 0.32)
+    fail slew/shift/SS: 14 pins over; worst _055057_/A 0.4583 ns (at most 0.32), _054902_/A 0.4583 ns (at most 0.32)
+
+The 14 pins are one net of the inverted ``scan_en`` tree, which gates the memories' enables: ``scan_en_inverted_buf_0_0`` drives 13 gates over 230 um (55 fF).
+The scan stitching stage placed a BUFx4 there; the repair in the clock-tree stage made it a BUFx2.
+Case analysis holds ``scan_en`` constant in both modes, so the flow's timer gave the net no transition, and no repair saw it; sign-off bounds the slew of every net.
+
+The ECO stage now lifts that case analysis for its ``repair_design`` (commit 677f52e).
+
+signoff-5 and signoff-6
+-----------------------
+
+``signoff-5`` judged an ECO round that read ``signoff-4``'s parasitics in place of the router's extraction (the Makefile's behaviour before 677f52e)::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst clockgate$_417/ENA 0.508 ns (at most 0.32), clockgate$_414/ENA 0.4981 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=1.1428 setup_slack_ns=0.074542 hold_slack_ns=0.004724
+
+The parasitics described the final layout of ``signoff-4``, whose ECO nets differ from those of the routed checkpoint that the ECO stage starts from.
+On one clock-gate enable net the load buffer of the earlier round was missing, and the parasitics read for the net were those of its shorter, buffered part: the repair saw no slew miss there.
+The ECO stage now takes the router's own extraction only, so a build depends on committed files alone (commit 677f52e).
+
+``signoff-6`` judged the layout of 677f52e (``flow-4``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=1.1428 setup_slack_ns=0.074534 hold_slack_ns=0.000911
+
+Hold at FF stays at +0.9 ps on a scan-chain hop (``g_slice[3].u_slice.eg_data_q[33]`` to ``eg_data_q[86]``, QN to SI), with the ECO's hold margin raised from 3 to 5 ps: the router's extraction reads that path more than 5 ps better than sign-off does.
+
+signoff-7
+---------
+
+Not ended when this record was written.
+By then it had passed lock, design, bench (16 of 16), coverage, size, structure, crossings (5 of 5), equiv, lvs, placement, rtl, grid, parasitics, electrical (13 of 13), slack (36 of 36) and corners on ``flow-4``; this run uses the bench of bffca4d.
+Its slack reports read setup +74.5 ps at SS and hold +0.9 ps at FF in ``func``, setup +4.47 ns and hold +0.9 ps in ``shift``.

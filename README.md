@@ -6,57 +6,60 @@ It is implemented flat in ASAP7 at 875 MHz with 74 read contexts, 16 cell-store 
 
 ![Routed layout, cells and macros](doc/layout.png)
 
-The picture is the routed layout before fill, from the flow run `flow-2` (commit 102d89d).
+The picture is the routed layout after the ECO round, before fill, from the flow run `flow-4` (commit 677f52e).
 
 ## State
 
 The design is **not signed off**.
-The first whole sign-off run (`signoff-1`, layout of commit e651a89) ended SIGNOFF FAIL.
-Its failures and what followed are in [runs/signoff-1.rst](runs/signoff-1.rst). Every failure that a sign-off run has shown has a fix that a later run passed. [signoff/pending](signoff/pending) holds the one known miss, the `record` check; the checks that no run has judged on the final layout are listed below.
+The final layout is `flow-4` (commit 677f52e).
+Its whole sign-off run `signoff-7` (`signoff run signoff/rre.toml -j 6 --record`) had not ended when this commit was made; the checks it had passed by then are in [runs/signoff-4.rst](runs/signoff-4.rst).
+The whole run `signoff-4` on the layout before it (`flow-3`, commit 9c36bbf) failed one check, electrical: the slew of one net of the inverted `scan_en` tree, 0.458 ns against 0.32 ns at SS. The ECO round of 677f52e repairs it; `signoff-6` then passed electrical (13 of 13) and slack (36 of 36) on `flow-4`.
+[signoff/pending](signoff/pending) holds the one known miss, the `record` check.
 
 Closed:
 - Full-size RTL of every unit, with N_CTX set to 74 by the synthesised cell count ([runs/sizing.rst](runs/sizing.rst)).
 - Specification of the ports and registers ([doc/interface.rst](doc/interface.rst)), design plan ([doc/plan.rst](doc/plan.rst)), design review table ([doc/design_review.rst](doc/design_review.rst)), integration notes ([doc/integration.rst](doc/integration.rst)).
 - Model checking of the ordering rules ([doc/model.rst](doc/model.rst)); three faults found in the ingress rules and fixed.
-- Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI.
+- Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI; two of the three mutants that survived now have a check that catches them ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
 - Constraints for `func` and `shift`; early sign-off passing on the stitched placement in CI.
-- The flow from RTL to GDS and the hand-off views, from a clean checkout in about 8 minutes.
+- The flow from RTL to GDS and the hand-off views, from a clean checkout (about 8 minutes in `flow-2`); the ECO round repairs the slew of the mode-constant `scan_en` trees that the timer does not see under case analysis.
+- IR-drop map of the final layout ([doc/ir_map.png](doc/ir_map.png), `make ir-map`): one panel a rail, VDD above VSS, blue at 0 mV to red at the 14 mV limit, grey where no cell pin lies (macros); macro outlines in white.
 
 Open:
-- The whole sign-off has not been rerun on the final layout (`flow-3`, commit 3a0f5cb, denser M8/M9 straps). There, sign-off judged power, ir, routing and grid (all PASS, `signoff-3`); the flow's own extraction reads setup +62.0 ps at SS and hold +3.1 ps at FF. Timing, crossings and the other figures in the table are from `flow-2` and `signoff-1`/`signoff-2`.
+- No whole sign-off run has ended on the final layout yet: `signoff-7` was running its remaining checks when this commit was made. The slowest are the per-register clock audits (still running after 80 minutes in `signoff-4`, which was stopped) and the DRC deck (79 minutes in `signoff-4`).
 - `runs/signoff.csv` is not recorded yet (no whole run has ended with `--record`), so sign-off's `record` check cannot pass.
-- No IR-drop map has been drawn; the per-segment voltages are in sign-off's `ir/` folder of the run.
-- Checks of the whole run `signoff-1` that had not ended when this commit was made are listed in [runs/signoff-1.rst](runs/signoff-1.rst) as not judged.
-- Three mutants survive the bench (the bars are met): the free-list RAM's scan enable gating, the skid buffer's ready term, and the reset of one write-back register. Their analysis is in [runs/mutants-b2.rst](runs/mutants-b2.rst).
+- Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on scan-chain hops (`signoff-6`). The ECO round repairs hold to 5 ps on the router's own extraction, which reads those hops 4 ps or more better than sign-off's extraction does; the cause of that difference is not found yet.
+- One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)). The shift phase that catches mutant 12 is judged at gate level only by sign-off's gatesim of `signoff-7`.
 - Hold repair adds about 6,400 buffers, most on the ingress ports' minimum-delay paths.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and are estimates.
 
-RTL freeze: commit 45200ce holds the frozen RTL (`rtl/` has not changed since). At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6) and a core of 514.080 x 125.280 um (`flow-2`). Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: commit 45200ce holds the frozen RTL (`rtl/` has not changed since). At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6) and a core of 514.080 x 125.280 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sign-off's bench check on commit 89e5715 (`function` in CI), layout figures from `flow-2`, timing, power and IR from sign-off runs `signoff-1` and `signoff-2` ([runs/signoff-1.rst](runs/signoff-1.rst)), and the project's own checks run on the `flow-2` layout.
+Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sign-off's bench check on commit bffca4d, layout figures from `flow-4` (commit 677f52e), timing from sign-off run `signoff-6` on `flow-4`, power and IR from `signoff-3` on `flow-3` (the same floorplan, power grid and placement; `flow-4` differs in the ECO round only), and the project's own checks run on the `flow-4` layout.
 
 | Target (the requirements, Targets) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +110.3 ps | `signoff-2` slack |
-| hold at FF (and SS), 10 ps uncertainty | slack >= 0 | +0.1 ps | `signoff-2` slack |
-| shift mode at 100 MHz | slack >= 0 | setup > +4.6 ns, hold met | `signoff-1` slack |
-| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | sdc and slack checks pass | `signoff-1` |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +74.5 ps | `signoff-6` slack |
+| hold at FF (and SS), 10 ps uncertainty | slack >= 0 | +0.9 ps | `signoff-6` slack |
+| shift mode at 100 MHz | slack >= 0 | setup +4.47 ns at SS, hold +0.9 ps at FF | `signoff-7` slack reports on `flow-4` |
+| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `signoff-6` electrical |
+| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | sdc and slack checks pass | `signoff-6` slack; CI `early-placed` sdc |
 | read latency, grant to first egress beat | 4 cycles | 4 | bench `latency` |
 | end-to-end latency, idle context | <= 10 cycles | 7 | bench `latency` |
 | sustained workload, cells a cycle in / out | >= 0.94 | 0.999 / 0.985 | bench `workload` (D = 2, limits 10) |
-| outline | 4:1 | 518.400 x 129.600 um (4.000:1), die 67,184.6 um2 | `flow-2` |
-| starting utilisation | 52% | 51.97% (final 56.80%) | `flow-2` |
-| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-2`, floorplan check |
-| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01% (2.10% on VDD before the M8/M9 pitch was halved, `signoff-2`) | `signoff-3` ir, commit 3a0f5cb |
-| SLVT share of cells | <= 32% | 5.14% (3,363 of 65,483 cells of the final netlist) | `scripts/slvt_share.tcl` |
-| scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 545 flops (0.6%); flush passes | floorplan check, `scan-flush` |
-| port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 20.0 ps at FF | `clock-report-final`, `flow-2` |
-| clock insertion, clk_core | (own figure) | mean 434.7 ps at SS, 268.0 ps at FF; skew 115.4 ps over all 17,312 pins at SS | `clock-report-final`, `flow-2` |
-| withdrawn shape in the netlist | none | 0 of 801,942 instances | `scripts/check_withdrawn.tcl` on the final netlist |
-| instances | about 50,000 | 50,087 synthesised cells at N_CTX 74; 65,483 cells, 9,060 taps and 24 macros after layout | `synth-ctx74`, `flow-2` |
-| power (workload window) | (reported) | 252.9 mW, 230.9 mW of it macros | `signoff-2` power |
+| outline | 4:1 | 518.400 x 129.600 um (4.000:1), die 67,184.6 um2 | `flow-4`, floorplan check |
+| starting utilisation | 52% | 51.97% (final 56.92%) | floorplan check, `scripts/utilisation.tcl` on `flow-4` |
+| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-4`, floorplan check, `signoff-4` routing |
+| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.83% and 0.75% | `signoff-3` ir, `make ir-map` |
+| SLVT share of cells | <= 32% | 4.55% (3,005 of 66,099 cells of the final netlist) | `scripts/slvt_share.tcl` on `flow-4` |
+| scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 545 flops (0.6%); flush passes | floorplan check, `scan-flush` on `flow-4` |
+| port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 25.1 ps at FF | `clock-report-final` on `flow-4` |
+| clock insertion, clk_core | (own figure) | mean 420.3 ps at SS, 255.8 ps at FF; skew 126.3 ps over all 17,312 pins at SS | `clock-report-final` on `flow-4` |
+| withdrawn shape in the netlist | none | 0 of 850,718 instances | `scripts/check_withdrawn.tcl` on `flow-4` |
+| instances | about 50,000 | 50,561 synthesised cells at N_CTX 74; 66,099 cells, 9,060 taps and 24 macros after layout | synthesis, `flow-4` |
+| power (workload window) | (reported) | 253.0 mW | `signoff-3` power |
 
 
 ## Building
@@ -74,6 +77,8 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make early-placed` | sign-off's early constraint and tap checks on the stitched placement |
 | `make eqcheck-placed` | equivalence of the stitched netlist with the RTL |
 | `make unit xcheck scan-flush slvt withdrawn check-cases clock-report-final` | the project's own checks |
+| `make ir-map ir-map-cases` | the IR-drop map from the last sign-off run's `ir/` folder, and the map script on its deliberately wrong inputs |
+| `make final-report` | slack of the final layout on sign-off's parasitics, one session a mode and corner |
 | `make model` | model checking of the ordering rules (outside CI; needs Rumur) |
 | `make ci` | the CI steps; `.ci/run` installs what they use and runs it, and is the test command |
 
@@ -90,6 +95,6 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `scripts/` | the project's own checks and the macro list |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `model/` | Murphi models of the ordering rules |
-| `doc/` | plan, interface specification, design review, model report, integration notes, layout picture |
+| `doc/` | plan, interface specification, design review, model report, integration notes, layout picture, IR-drop map |
 | `runs/` | the run table (`runs.csv`), the run records and excerpts of the sign-off reports |
 | `tools/` | everything that names the flow's own tools |
