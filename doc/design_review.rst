@@ -72,7 +72,7 @@ Accepted findings
      - One strap pair per register file drops about 1.9% at 0.63 V over the register-file cluster.
      - medium
      - Two VDD and two VSS M5 straps over each register file, M6 and M7 straps over the cluster; M8 and M9 straps every 10.8 um.
-     - power grid stage, floorplan check ``register_file_straps``, sign-off ``ir``, drop map ``make ir-map`` (``doc/ir_map.png``; ``signoff-3``: cluster VDD 0.83%, VSS 0.75%)
+     - power grid stage, floorplan check ``register_file_straps``, sign-off ``ir``, drop map ``make ir-map`` (``doc/ir_map.png``; ``signoff-7``: cluster VDD 0.83%, VSS 0.75%)
 
 Cases from the second reading
 -----------------------------

@@ -64,7 +64,29 @@ The ECO stage now takes the router's own extraction only, so a build depends on 
     PASS  slack        36 of 36 items passed
     figures: period_ns=1.1428 setup_slack_ns=0.074534 hold_slack_ns=0.000911
 
-Hold at FF stays at +0.9 ps on a scan-chain hop (``g_slice[3].u_slice.eg_data_q[33]`` to ``eg_data_q[86]``, QN to SI), with the ECO's hold margin raised from 3 to 5 ps: the router's extraction reads that path more than 5 ps better than sign-off does.
+Hold at FF stays at +0.9 ps on a scan-chain hop (``g_slice[3].u_slice.eg_data_q[33]`` to ``eg_data_q[86]``, QN to SI), with the ECO's hold margin raised from 3 to 5 ps.
+The same path timed at FF on the final layout of ``flow-4``, once on the flow's own extraction (in memory, ``-for_timing``) and once on sign-off's ``FF.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Own extraction (ps)
+     - Sign-off's SPEF (ps)
+   * - launch clock at ``eg_data_q[33]/CLK``
+     - 219.8
+     - 223.2
+   * - data at ``eg_data_q[86]/SI``
+     - 265.5
+     - 266.6
+   * - capture clock at ``eg_data_q[86]/CLK``
+     - 261.9
+     - 267.3
+   * - hold slack
+     - +5.1
+     - +0.9
+
+Sign-off's parasitics script in its run folder sets the cut layers' resistance and extracts without ``-for_timing``, then writes and reads a SPEF; the ECO round extracts in memory for timing only.
 
 signoff-7
 ---------

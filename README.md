@@ -28,7 +28,7 @@ Closed:
 Open:
 - No whole sign-off run has ended on the final layout yet: `signoff-7` was running its remaining checks when this commit was made. The slowest are the per-register clock audits (still running after 80 minutes in `signoff-4`, which was stopped) and the DRC deck (79 minutes in `signoff-4`).
 - `runs/signoff.csv` is not recorded yet (no whole run has ended with `--record`), so sign-off's `record` check cannot pass.
-- Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on scan-chain hops (`signoff-6`). The ECO round repairs hold to 5 ps on the router's own extraction, which reads those hops 4 ps or more better than sign-off's extraction does; the cause of that difference is not found yet.
+- Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on scan-chain hops (`signoff-6`). The ECO round repairs hold to 5 ps on the flow's own extraction (in memory, for timing), which reads the worst hop +5.1 ps. On sign-off's parasitics of the same layout the capture clock arrives 5.5 ps later, the launch clock 3.3 ps later and the data 2.2 ps sooner. Sign-off extracts with the kit's via resistances and keeps coupling capacitance in a written SPEF; the ECO round does not do so yet.
 - One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)). The shift phase that catches mutant 12 is judged at gate level only by sign-off's gatesim of `signoff-7`.
 - Hold repair adds about 6,400 buffers, most on the ingress ports' minimum-delay paths.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and are estimates.
@@ -52,7 +52,7 @@ Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sig
 | outline | 4:1 | 518.400 x 129.600 um (4.000:1), die 67,184.6 um2 | `flow-4`, floorplan check |
 | starting utilisation | 52% | 51.97% (final 56.92%) | floorplan check, `scripts/utilisation.tcl` on `flow-4` |
 | signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-4`, floorplan check, `signoff-4` routing |
-| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.83% and 0.75% | `signoff-3` ir, `make ir-map` |
+| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.83% and 0.75% | `signoff-7` ir, `make ir-map` ([runs/signoff-7/ir_map.txt](runs/signoff-7/ir_map.txt)) |
 | SLVT share of cells | <= 32% | 4.55% (3,005 of 66,099 cells of the final netlist) | `scripts/slvt_share.tcl` on `flow-4` |
 | scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 545 flops (0.6%); flush passes | floorplan check, `scan-flush` on `flow-4` |
 | port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 25.1 ps at FF | `clock-report-final` on `flow-4` |
