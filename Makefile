@@ -315,6 +315,23 @@ clock-report-final: $(FINAL_DIR)/rre.def $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAS
 	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(REPORTS)/clock_report_final.txt | grep '^clock_report'
 
+# The final clock report on its deliberately wrong inputs: each case must
+# stop it with the message that the case names
+CLOCK_CASES := $(wildcard tests/cases/clock_report_*.tcl)
+.PHONY: clock-report-cases
+clock-report-cases: $(FINAL_DIR)/rre.def $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) scripts/clock_report.tcl $(CLOCK_CASES)
+	@mkdir -p $(REPORTS)
+	@fail=0; for c in $(CLOCK_CASES); do \
+	  expect=$$(sed -n 's/^# Expect: //p' $$c); \
+	  log=$(REPORTS)/case_$$(basename $$c .tcl).txt; \
+	  CLOCK_DEF=$(FINAL_DIR)/rre.def $(CLOCK_VIEWS) CLOCK_MUTATE=$$c \
+	    CLOCK_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) CLOCK_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
+	    openroad -no_init -exit scripts/clock_report.tcl > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -q "^clock_report: FAIL: .*$$expect" $$log; then \
+	    echo "case $$c: report failed as expected ($$expect)"; \
+	  else echo "case $$c: report did not fail on $$expect (exit $$rc)"; fail=1; fi; \
+	done; exit $$fail
+
 # Slack per mode and corner of the final layout, with sign-off's parasitics;
 # one session a mode and corner, as sign-off times them
 final-report: $(FINAL_DIR)/rre.def $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) scripts/final_report.tcl

@@ -8,6 +8,7 @@
 #   CLOCK_SDC        constraints of the mode
 #   CLOCK_RC         optional: layer and wire RC for placement parasitics
 #   CLOCK_SPEF_SLOW, CLOCK_SPEF_FAST  optional: extracted parasitics
+#   CLOCK_MUTATE     optional: a script that spoils the layout first (tests/cases)
 # Prints lines beginning "clock_report"; exits 1 on a failure.
 
 proc fail {message} {
@@ -42,6 +43,11 @@ set max_loads [env_or CLOCK_MAX_LOADS 64]
 # Clock gate cells of the kit, which the tree walk passes through
 set gate_patterns [env_or CLOCK_GATE_CELLS {ICG*}]
 
+# Slew at register clock pins: sign-off's limit on ASAP7 is 60 ps at the
+# typical corner (signoff help timing, clocks); held here at the slow and
+# fast corners, which is stricter at the slow one
+set pin_slew_limit [env_or CLOCK_PIN_SLEW 60.0]
+
 # Read the layout and both corners
 foreach lef $::env(CLOCK_LEFS) {
   if {[catch {read_lef $lef} message]} {
@@ -50,6 +56,10 @@ foreach lef $::env(CLOCK_LEFS) {
 }
 if {[catch {read_def $::env(CLOCK_DEF)} message]} {
   fail "cannot read DEF $::env(CLOCK_DEF): $message"
+}
+if {[env_or CLOCK_MUTATE ""] ne ""} {
+  puts "clock_report: spoiling the layout with $::env(CLOCK_MUTATE)"
+  source $::env(CLOCK_MUTATE)
 }
 set corners {slow fast}
 define_corners {*}$corners
@@ -102,6 +112,18 @@ proc rise_arrival {pin clock corner} {
     }
   }
   return ""
+}
+
+# Worst late slew, rising or falling, at a pin in one corner
+proc late_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ (\S+):(\S+) v (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]
+      || ![string is double -strict $rise_late] || ![string is double -strict $fall_late]} {
+    return ""
+  }
+  return [expr {max($rise_late, $fall_late)}]
 }
 
 # Walk a clock's network from its source through buffers, inverters and
@@ -245,6 +267,32 @@ foreach clock_object [all_clocks] {
       incr failures
       continue
     }
+    # Hold the slew at every register clock pin to the limit
+    set worst_slew -1.0
+    set worst_slew_pin ""
+    foreach pin $pins {
+      set slew [late_slew $pin $corner]
+      if {$slew eq ""} {
+        puts "clock_report: FAIL: $clock $corner: no slew at [get_full_name $pin]"
+        incr failures
+        set worst_slew ""
+        break
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+      }
+    }
+    if {$worst_slew ne ""} {
+      puts [format "clock_report: clock_pin_slew %s %s max %.1f %s at %s, limit %.1f %s" \
+              $clock $corner $worst_slew $time_unit $worst_slew_pin $pin_slew_limit $time_unit]
+      if {$worst_slew > $pin_slew_limit} {
+        puts [format "clock_report: FAIL: %s %s clock-pin slew %.1f %s over the limit %.1f %s at %s" \
+                $clock $corner $worst_slew $time_unit $pin_slew_limit $time_unit $worst_slew_pin]
+        incr failures
+      }
+    }
+
     set sorted [lsort -real $all_latencies]
     set low [lindex $sorted 0]
     set high [lindex $sorted end]

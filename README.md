@@ -20,7 +20,8 @@ Closed:
 - Full-size RTL of every unit, with N_CTX set to 74 by the synthesised cell count ([runs/sizing.rst](runs/sizing.rst)).
 - Specification of the ports and registers ([doc/interface.rst](doc/interface.rst)), design plan ([doc/plan.rst](doc/plan.rst)), design review table ([doc/design_review.rst](doc/design_review.rst)), integration notes ([doc/integration.rst](doc/integration.rst)).
 - Model checking of the ordering rules ([doc/model.rst](doc/model.rst)); three faults found in the ingress rules and fixed.
-- Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI; two of the three mutants that survived now have a check that catches them ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
+- Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI; two of the three mutants that survived now have a check that catches them ([runs/mutants-b2.rst](runs/mutants-b2.rst)); the new shift phase passes at gate level too (`signoff-7` gatesim, 24 of 24).
+- CI: `.ci/run` on a clean clone of 677f52e with an empty HOME: 9 steps passed, 0 failed, 18 min 42 s.
 - Constraints for `func` and `shift`; early sign-off passing on the stitched placement in CI.
 - The flow from RTL to GDS and the hand-off views, from a clean checkout (about 8 minutes in `flow-2`); the ECO round repairs the slew of the mode-constant `scan_en` trees that the timer does not see under case analysis.
 - IR-drop map of the final layout ([doc/ir_map.png](doc/ir_map.png), `make ir-map`): one panel a rail, VDD above VSS, blue at 0 mV to red at the 14 mV limit, grey where no cell pin lies (macros); macro outlines in white.
@@ -29,8 +30,8 @@ Open:
 - No whole sign-off run has ended on the final layout yet: `signoff-7` was running its remaining checks when this commit was made. The slowest are the per-register clock audits (still running after 80 minutes in `signoff-4`, which was stopped) and the DRC deck (79 minutes in `signoff-4`).
 - `runs/signoff.csv` is not recorded yet (no whole run has ended with `--record`), so sign-off's `record` check cannot pass.
 - Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on scan-chain hops (`signoff-6`). The ECO round repairs hold to 5 ps on the flow's own extraction (in memory, for timing), which reads the worst hop +5.1 ps. On sign-off's parasitics of the same layout the capture clock arrives 5.5 ps later, the launch clock 3.3 ps later and the data 2.2 ps sooner. Sign-off extracts with the kit's via resistances and keeps coupling capacitance in a written SPEF; the ECO round does not do so yet.
-- One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)). The shift phase that catches mutant 12 is judged at gate level only by sign-off's gatesim of `signoff-7`.
-- Hold repair adds about 6,400 buffers, most on the ingress ports' minimum-delay paths.
+- One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
+- Hold repair adds 6,528 buffers in `flow-4` (5,244 BUFx2, 1,284 BUFx4), most on the ingress ports' minimum-delay paths.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and are estimates.
 
 RTL freeze: commit 45200ce holds the frozen RTL (`rtl/` has not changed since). At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6) and a core of 514.080 x 125.280 um. Later RTL changes need a reason from a report, a review or a failing test.
@@ -76,7 +77,7 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make early-placed` | sign-off's early constraint and tap checks on the stitched placement |
 | `make eqcheck-placed` | equivalence of the stitched netlist with the RTL |
-| `make unit xcheck scan-flush slvt withdrawn check-cases clock-report-final` | the project's own checks |
+| `make unit xcheck scan-flush slvt withdrawn check-cases clock-report-final clock-report-cases` | the project's own checks |
 | `make ir-map ir-map-cases` | the IR-drop map from the last sign-off run's `ir/` folder, and the map script on its deliberately wrong inputs |
 | `make final-report` | slack of the final layout on sign-off's parasitics, one session a mode and corner |
 | `make model` | model checking of the ordering rules (outside CI; needs Rumur) |
