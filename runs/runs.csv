@@ -15,3 +15,4 @@ signoff-4,9c36bbf,whole sign-off on flow-3 (stopped after 2 h),+74.5 (sign-off),
 signoff-5,working tree after 9c36bbf,"sign-off --only electrical,slack on an ECO round that read signoff-4's parasitics",+74.5 (sign-off),0,+4.7 (sign-off),,,"electrical FAIL: clock-gate enable 0.508 ns",signoff-4.rst
 flow-4,677f52e,GDS (ECO: scan_en slew repair, hold margin 5 ps),+62.0 (router extraction),0,+5.1 (router extraction),,0,"final cells 66,099 (56.92%)",signoff-4.rst
 signoff-6,677f52e,"sign-off --only electrical,slack on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,electrical PASS 13/13,signoff-4.rst
+signoff-8,677f52e,"sign-off --only size,bench,coverage,placement,routing,slack,power,ir --record on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,"power 253.0 mW; wrote runs/signoff.csv (16 figures); record failed only on the stale pending row",signoff-4.rst

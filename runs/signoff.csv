@@ -1,0 +1,17 @@
+name,figure,value
+rre,bench_e2e_latency_cycles,7
+rre,bench_in_cells_per_cycle,0.999
+rre,bench_out_cells_per_cycle,0.985
+rre,bench_out_cells_per_cycle_below_minimum,0.895
+rre,bench_read_latency_cycles,4
+rre,bench_workload_window_end_ns,13116.4
+rre,bench_workload_window_start_ns,3980.4
+rre,cell_area_um2,11861
+rre,core_area_um2,64403.9
+rre,die_area_um2,67184.6
+rre,hold_slack_ns,0.000911
+rre,period_ns,1.1428
+rre,power_mw,252.988
+rre,setup_slack_ns,0.074534
+rre,synth_cells,50537
+rre,wire_length_um,641429
