@@ -16,3 +16,5 @@ signoff-5,working tree after 9c36bbf,"sign-off --only electrical,slack on an ECO
 flow-4,677f52e,GDS (ECO: scan_en slew repair, hold margin 5 ps),+62.0 (router extraction),0,+5.1 (router extraction),,0,"final cells 66,099 (56.92%)",signoff-4.rst
 signoff-6,677f52e,"sign-off --only electrical,slack on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,electrical PASS 13/13,signoff-4.rst
 signoff-8,677f52e,"sign-off --only size,bench,coverage,placement,routing,slack,power,ir --record on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,"power 253.0 mW; wrote runs/signoff.csv (16 figures); record failed only on the stale pending row",signoff-4.rst
+signoff-7,677f52e,"whole sign-off on flow-4 with --record (clock audit unfinished when recorded)",+74.5 (sign-off),0,+0.9 (sign-off),,0,"23 checks PASS; clocks, sdc, constrained, exceptions, record, levels, faults not ended",signoff-4.rst
+signoff-9,523d7d8,"sign-off --only bench,goals (RTL and bench of 677f52e)",,,,,,goals 5 of 5 PASS,signoff-4.rst

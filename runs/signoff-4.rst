@@ -3,7 +3,7 @@ Whole sign-off runs on the final layouts
 
 ``signoff-4`` is a whole run of ``signoff run signoff/rre.toml -j 6 --record`` on the layout of commit 9c36bbf (``flow-3``, built again from a clean checkout: the same DEF, byte for byte).
 ``signoff-5`` and ``signoff-6`` are runs of ``--only electrical,slack`` on two ECO rounds that followed it.
-``signoff-7`` is a whole run of ``signoff run signoff/rre.toml -j 6 --record`` on the layout of commit 677f52e (``flow-4``).
+``signoff-7`` is a whole run of ``signoff run signoff/rre.toml -j 6 --record`` on the layout of commit 677f52e (``flow-4``); ``signoff-8`` and ``signoff-9`` are partial runs on the same layout and RTL.
 Excerpts of the reports are in ``runs/signoff-4/`` and ``runs/signoff-7/``, written by ``scripts/signoff_excerpt.tcl``.
 
 signoff-4
@@ -91,6 +91,54 @@ Sign-off's parasitics script in its run folder sets the cut layers' resistance a
 signoff-7
 ---------
 
-Not ended when this record was written.
-By then it had passed lock, design, bench (16 of 16), coverage, size, structure, crossings (5 of 5), equiv, lvs, placement, rtl, grid, parasitics, electrical (13 of 13), slack (36 of 36) and corners on ``flow-4``; this run uses the bench of bffca4d.
-Its slack reports read setup +74.5 ps at SS and hold +0.9 ps at FF in ``func``, setup +4.47 ns and hold +0.9 ps in ``shift``.
+``signoff-7`` is the whole run on ``flow-4`` (commit 677f52e), with the bench of bffca4d.
+Check results as the run printed them (``runs/signoff-7/verdict.txt``; timing excerpts beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench (16 of 16), coverage, size, structure, crossings (5 of 5)
+     - PASS
+   * - lvs, equiv, placement, rtl, grid, parasitics, corners
+     - PASS
+   * - electrical
+     - PASS, 13 of 13
+   * - slack
+     - PASS, 36 of 36; ``func``: setup +74.5 ps at SS, hold +0.9 ps at FF; ``shift``: setup +4.47 ns at SS, hold +0.9 ps at FF
+   * - gatesim
+     - PASS, 24 of 24 (the reset run's new shift phase included)
+   * - macros, power, routing, ir
+     - PASS; ir VDD 0.97%, VSS 1.01% (drop map: ``doc/ir_map.png``, ``runs/signoff-7/ir_map.txt``)
+   * - mutants
+     - PASS, 2 of 2; survivor 101 only
+   * - drc
+     - PASS, 3 of 3 (136 of the die's 676 windows)
+   * - clocks, sdc, constrained, exceptions
+     - no verdict when this record was written: they wait on the clock audit
+   * - record, levels, faults
+     - no verdict: they follow the others
+
+The clock audit runs in one openroad session a mode, on one thread.
+It traces the paths of each of the 1,223 data ports twice, before and after the exceptions.
+Both audits started 30 minutes into the run. In ``func`` the first pass ended about two hours later; ``shift`` had then traced 553 of 1,223 ports in its second pass, at about nine ports a minute.
+At that pace the ``func`` audit would end about four hours after it started, past the time that this work had.
+``signoff-4``'s audits were stopped after 80 minutes; ``signoff-1``'s had not ended after 50.
+The four checks stand in ``signoff/pending`` as ``tool:`` rows, each with its stand-in:
+
+- clocks: ``make clock-report-final`` on ``flow-4`` with ``signoff-7``'s parasitics: the trees are built; port-register spread 26.7 ps at SS and 25.1 ps at FF in a window of 57.1 ps; register clock-pin slew at most 51.4 ps at SS against sign-off's 60 ps (held at SS and FF, where sign-off holds it at typical). The slew item was seen to fail on ``tests/cases/clock_report_weak_leaf.tcl``.
+- sdc, constrained, exceptions: sign-off's early checks on the stitched placement, which CI runs (``make early-placed``): 21 of 21, 19 of 19 and 3 of 3 on 677f52e.
+
+signoff-8 and signoff-9
+-----------------------
+
+``signoff-8`` is ``signoff run signoff/rre.toml --only size,bench,coverage,placement,routing,slack,power,ir --record`` on ``flow-4``.
+Its eight checks passed, and it wrote ``runs/signoff.csv`` with 16 figures (setup +74.5 ps, hold +0.9 ps, power 253.0 mW, die 67,184.6 um2, core 64,403.9 um2, cell area 11,861 um2, wire 641,429 um, 50,537 synthesised cells, and the bench's).
+Its record check failed only because the pending list still held ``rre:record``::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rre:record: remove the row
+
+The row was removed (commit c8a4c09).
+``signoff-9`` (``--only bench,goals`` on the RTL and bench of 677f52e): goals PASS, 5 of 5.

@@ -11,10 +11,11 @@ The picture is the routed layout after the ECO round, before fill, from the flow
 ## State
 
 The design is **not signed off**.
-The final layout is `flow-4` (commit 677f52e).
-Its whole sign-off run `signoff-7` (`signoff run signoff/rre.toml -j 6 --record`) had not ended when this commit was made; the checks it had passed by then are in [runs/signoff-4.rst](runs/signoff-4.rst).
-The whole run `signoff-4` on the layout before it (`flow-3`, commit 9c36bbf) failed one check, electrical: the slew of one net of the inverted `scan_en` tree, 0.458 ns against 0.32 ns at SS. The ECO round of 677f52e repairs it; `signoff-6` then passed electrical (13 of 13) and slack (36 of 36) on `flow-4`.
-[signoff/pending](signoff/pending) holds the one known miss, the `record` check.
+The final layout is `flow-4` (commit 677f52e); later commits change no file that the layout or sign-off reads, except the pending list and the record.
+On `flow-4` sign-off has passed lock, design, bench, coverage, size, structure, crossings, equiv, lvs, placement, rtl, grid, parasitics, electrical, slack, corners, gatesim, macros, power, routing, ir, mutants and drc in the whole run `signoff-7`, and goals in `signoff-9`. Run `signoff-8` wrote [runs/signoff.csv](runs/signoff.csv) (16 figures); its record check failed only on the pending row `rre:record`, which was then removed.
+No verdict yet: clocks, sdc, constrained and exceptions wait on sign-off's clock audit, which runs on one thread and had not ended after about three hours of `signoff-7`. They stand in [signoff/pending](signoff/pending) as `tool:` rows, each with the project's stand-in. record, levels and faults come after them in the whole run and have no verdict on `flow-4` either.
+The records are in [runs/signoff-4.rst](runs/signoff-4.rst).
+The whole run `signoff-4` on the layout before (`flow-3`, commit 9c36bbf) failed electrical on one net of the inverted `scan_en` tree (0.458 ns against 0.32 ns at SS); the ECO round of 677f52e repairs it.
 
 Closed:
 - Full-size RTL of every unit, with N_CTX set to 74 by the synthesised cell count ([runs/sizing.rst](runs/sizing.rst)).
@@ -27,8 +28,7 @@ Closed:
 - IR-drop map of the final layout ([doc/ir_map.png](doc/ir_map.png), `make ir-map`): one panel a rail, VDD above VSS, blue at 0 mV to red at the 14 mV limit, grey where no cell pin lies (macros); macro outlines in white.
 
 Open:
-- No whole sign-off run has ended on the final layout yet: `signoff-7` was running its remaining checks when this commit was made. The slowest are the per-register clock audits (still running after 80 minutes in `signoff-4`, which was stopped) and the DRC deck (79 minutes in `signoff-4`).
-- `runs/signoff.csv` is not recorded yet (no whole run has ended with `--record`), so sign-off's `record` check cannot pass.
+- Sign-off's clocks, sdc, constrained and exceptions checks have no verdict on the final layout (see State); their stand-ins pass: the project's clock report (`clock-report-final`: tree built, port-register spread, clock-pin slew) and sign-off's early sdc, constrained and exceptions checks on the stitched placement in CI.
 - Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on scan-chain hops (`signoff-6`). The ECO round repairs hold to 5 ps on the flow's own extraction (in memory, for timing), which reads the worst hop +5.1 ps. On sign-off's parasitics of the same layout the capture clock arrives 5.5 ps later, the launch clock 3.3 ps later and the data 2.2 ps sooner. Sign-off extracts with the kit's via resistances and keeps coupling capacitance in a written SPEF; the ECO round does not do so yet.
 - One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
 - Hold repair adds 6,528 buffers in `flow-4` (5,244 BUFx2, 1,284 BUFx4), most on the ingress ports' minimum-delay paths.
@@ -38,29 +38,30 @@ RTL freeze: commit 45200ce holds the frozen RTL (`rtl/` has not changed since). 
 
 ## Targets and measured results
 
-Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sign-off's bench check on commit bffca4d, layout figures from `flow-4` (commit 677f52e), timing from sign-off run `signoff-6` on `flow-4`, power and IR from `signoff-3` on `flow-3` (the same floorplan, power grid and placement; `flow-4` differs in the ECO round only), and the project's own checks run on the `flow-4` layout.
+Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sign-off's bench check on commit bffca4d and in `signoff-7`, layout figures from `flow-4` (commit 677f52e), timing, power and IR from sign-off runs `signoff-7` and `signoff-8` on `flow-4`, and the project's own checks run on the `flow-4` layout.
 
 | Target (the requirements, Targets) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +74.5 ps | `signoff-6` slack |
-| hold at FF (and SS), 10 ps uncertainty | slack >= 0 | +0.9 ps | `signoff-6` slack |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +74.5 ps | `signoff-7` slack |
+| hold at FF (and SS), 10 ps uncertainty | slack >= 0 | +0.9 ps | `signoff-7` slack |
 | shift mode at 100 MHz | slack >= 0 | setup +4.47 ns at SS, hold +0.9 ps at FF | `signoff-7` slack reports on `flow-4` |
-| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `signoff-6` electrical |
-| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | sdc and slack checks pass | `signoff-6` slack; CI `early-placed` sdc |
+| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `signoff-7` electrical |
+| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | slack passes; sdc passes on the stitched placement | `signoff-7` slack; CI `early-placed` sdc |
 | read latency, grant to first egress beat | 4 cycles | 4 | bench `latency` |
 | end-to-end latency, idle context | <= 10 cycles | 7 | bench `latency` |
 | sustained workload, cells a cycle in / out | >= 0.94 | 0.999 / 0.985 | bench `workload` (D = 2, limits 10) |
 | outline | 4:1 | 518.400 x 129.600 um (4.000:1), die 67,184.6 um2 | `flow-4`, floorplan check |
 | starting utilisation | 52% | 51.97% (final 56.92%) | floorplan check, `scripts/utilisation.tcl` on `flow-4` |
-| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-4`, floorplan check, `signoff-4` routing |
+| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-4`, floorplan check, `signoff-7` routing |
 | static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.83% and 0.75% | `signoff-7` ir, `make ir-map` ([runs/signoff-7/ir_map.txt](runs/signoff-7/ir_map.txt)) |
 | SLVT share of cells | <= 32% | 4.55% (3,005 of 66,099 cells of the final netlist) | `scripts/slvt_share.tcl` on `flow-4` |
 | scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 545 flops (0.6%); flush passes | floorplan check, `scan-flush` on `flow-4` |
 | port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 25.1 ps at FF | `clock-report-final` on `flow-4` |
 | clock insertion, clk_core | (own figure) | mean 420.3 ps at SS, 255.8 ps at FF; skew 126.3 ps over all 17,312 pins at SS | `clock-report-final` on `flow-4` |
+| register clock-pin slew (stand-in for sign-off's clocks) | 60 ps (sign-off's ASAP7 figure, at typical) | clk_core 51.4 ps at SS, 29.9 ps at FF; clk_reg 29.7 ps at SS | `clock-report-final` on `flow-4` |
 | withdrawn shape in the netlist | none | 0 of 850,718 instances | `scripts/check_withdrawn.tcl` on `flow-4` |
-| instances | about 50,000 | 50,561 synthesised cells at N_CTX 74; 66,099 cells, 9,060 taps and 24 macros after layout | synthesis, `flow-4` |
-| power (workload window) | (reported) | 253.0 mW | `signoff-3` power |
+| instances | about 50,000 | 50,561 synthesised cells at N_CTX 74 (50,537 by sign-off's count); 66,099 cells, 9,060 taps and 24 macros after layout | synthesis, `signoff-8`, `flow-4` |
+| power (workload window) | (reported) | 253.0 mW | `signoff-8` power ([runs/signoff.csv](runs/signoff.csv)) |
 
 
 ## Building
