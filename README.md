@@ -74,13 +74,13 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make` | synthesis, floorplan, power grid, pins, scan swap, placement, scan stitching, detailed placement, picture, floorplan check |
 | `make gds` | clock trees, routing, the ECO round, fill, final DEF and GDS in `build/final/` |
 | `make views views-cases` | hand-off views in `build/views/` (LEF, Liberty at SS and FF, SPEF, netlist, SDC) and their check |
-| `signoff run signoff/rre.toml` | the whole sign-off, on `build/final/` |
+| `signoff run signoff/rre.toml` | the whole sign-off, on `build/final/`; on this layout it takes more than four hours, most of it in the clock audit (`signoff-7`) |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make early-placed` | sign-off's early constraint and tap checks on the stitched placement |
 | `make eqcheck-placed` | equivalence of the stitched netlist with the RTL |
 | `make unit xcheck scan-flush slvt withdrawn check-cases clock-report-final clock-report-cases` | the project's own checks |
 | `make ir-map ir-map-cases` | the IR-drop map from the last sign-off run's `ir/` folder, and the map script on its deliberately wrong inputs |
-| `make final-report` | slack of the final layout on sign-off's parasitics, one session a mode and corner |
+| `make final-report` | slack of the final layout on sign-off's parasitics, one timer run a mode and corner |
 | `make model` | model checking of the ordering rules (outside CI; needs Rumur) |
 | `make ci` | the CI steps; `.ci/run` installs what they use and runs it, and is the test command |
 
