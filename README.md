@@ -74,7 +74,7 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make` | synthesis, floorplan, power grid, pins, scan swap, placement, scan stitching, detailed placement, picture, floorplan check |
 | `make gds` | clock trees, routing, the ECO round, fill, final DEF and GDS in `build/final/` |
 | `make views views-cases` | hand-off views in `build/views/` (LEF, Liberty at SS and FF, SPEF, netlist, SDC) and their check |
-| `signoff run signoff/rre.toml` | the whole sign-off, on `build/final/`; on this layout it takes more than four hours, most of it in the clock audit (`signoff-7`) |
+| `signoff run signoff/rre.toml` | the whole sign-off, on `build/final/`; on this layout its clock audit had not ended three hours into `signoff-7` |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make early-placed` | sign-off's early constraint and tap checks on the stitched placement |
 | `make eqcheck-placed` | equivalence of the stitched netlist with the RTL |
