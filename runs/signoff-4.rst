@@ -123,7 +123,7 @@ Check results as the run printed them (``runs/signoff-7/verdict.txt``; timing ex
 The clock audit runs in one openroad session a mode, on one thread.
 It traces the paths of each of the 1,223 data ports twice, before and after the exceptions.
 Both audits started 30 minutes into the run. In ``func`` the first pass ended about two hours later; ``shift`` had then traced 553 of 1,223 ports in its second pass, at about nine ports a minute.
-At that pace the ``func`` audit would end about four hours after it started, past the time that this work had.
+Three hours and a quarter after the audits started, the second pass had traced 908 of 1,223 ports in ``func`` and 1,067 in ``shift``; the run was then still going, and no verdict of these checks is recorded here.
 ``signoff-4``'s audits were stopped after 80 minutes; ``signoff-1``'s had not ended after 50.
 The four checks stand in ``signoff/pending`` as ``tool:`` rows, each with its stand-in:
 
