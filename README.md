@@ -13,7 +13,7 @@ The picture is the routed layout after the ECO round, before fill, from the flow
 The design is **not signed off**.
 The final layout is `flow-4` (commit 677f52e); later commits change no file that the layout or sign-off reads, except the pending list and the record.
 On `flow-4` sign-off has passed lock, design, bench, coverage, size, structure, crossings, equiv, lvs, placement, rtl, grid, parasitics, electrical, slack, corners, gatesim, macros, power, routing, ir, mutants and drc in the whole run `signoff-7`, and goals in `signoff-9`. Run `signoff-8` wrote [runs/signoff.csv](runs/signoff.csv) (16 figures); its record check failed only on the pending row `rre:record`, which was then removed.
-No verdict yet: clocks, sdc, constrained and exceptions wait on sign-off's clock audit, which runs on one thread and had not ended after about three hours of `signoff-7`. They stand in [signoff/pending](signoff/pending) as `tool:` rows, each with the project's stand-in. record, levels and faults come after them in the whole run and have no verdict on `flow-4` either.
+No verdict yet: clocks, sdc, constrained and exceptions wait on sign-off's clock audit, which runs on one thread and had not ended after about three hours of `signoff-7`. The pending list is empty: a whole run on `flow-4` judges them, and a failing item goes back on the list with its reason. record, levels and faults come after them in the whole run and have no verdict on `flow-4` either.
 The records are in [runs/signoff-4.rst](runs/signoff-4.rst).
 The whole run `signoff-4` on the layout before (`flow-3`, commit 9c36bbf) failed electrical on one net of the inverted `scan_en` tree (0.458 ns against 0.32 ns at SS); the ECO round of 677f52e repairs it.
 
