@@ -2,8 +2,10 @@
 include = "signoff/rre.limits.toml"
 design = "design.json"
 # The per-register clock audit of 17,000 flops and the checks on a DEF with 700,000 fill cells
-# outrun the default time-outs on this machine
-patience = 4
+# outrun the default time-outs on this machine: each tool's time-out is 60 min times this factor,
+# and the clock audit of the final layout (one openroad session a mode, on one thread) had not
+# ended 3 h 9 min after it started (signoff-7), close to the 4 h that a factor of 4 gives
+patience = 8
 
 [files]
 synth = "build/synth/rre.v"
