@@ -346,6 +346,29 @@ final-report: $(FINAL_DIR)/rre.def $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST) scr
 	  grep '^final_report' $$log; \
 	done; done
 
+# Extraction probe: the router's own extraction of the final checkpoint, with
+# the kit's cut resistances and coupling kept, written as SPEF, then the final
+# report timed on it (reports final_report_probe_*), to compare with the final
+# report on sign-off's parasitics
+PROBE_SPEF ?= $(REPORTS)/probe.spef
+.PHONY: extract-probe
+extract-probe: $(PNR_BUILD)/11_final.odb scripts/extract_probe.tcl
+	@mkdir -p $(REPORTS)
+	PROBE_ODB=$(PNR_BUILD)/11_final.odb PROBE_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  PROBE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PROBE_SPEF=$(PROBE_SPEF) \
+	  $(PNR) -threads 4 scripts/extract_probe.tcl > $(REPORTS)/extract_probe.txt 2>&1 \
+	  || { grep '^extract_probe' $(REPORTS)/extract_probe.txt; exit 1; }
+	grep '^extract_probe' $(REPORTS)/extract_probe.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(REPORTS)/final_report_probe_$${mode}_$$corner.txt; \
+	  REPORT_DEF=$(FINAL_DIR)/rre.def $(REPORT_VIEWS) REPORT_CORNERS=$$corner \
+	    REPORT_MODE=$$mode REPORT_SDC=constraints/rre_$$mode.sdc \
+	    REPORT_SPEF_SLOW=$(PROBE_SPEF) REPORT_SPEF_FAST=$(PROBE_SPEF) \
+	    openroad -no_init -exit scripts/final_report.tcl > $$log 2>&1 \
+	    || { grep '^final_report' $$log; exit 1; }; \
+	  grep '^final_report' $$log; \
+	done; done
+
 # IR-drop map of sign-off's static analysis of the final layout: a panel a
 # rail over the die, and the worst drop over the die and the register-file
 # cluster (design review R11). Reads the ir folder of the last sign-off run
