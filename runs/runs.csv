@@ -13,8 +13,10 @@ flow-3,3a0f5cb,GDS (M8/M9 pitch 10.8 um),+62.0 (router extraction),0,+3.1,,0,"co
 signoff-3,3a0f5cb,"sign-off --only power,ir,routing,grid",,,,,,"power 253.0 mW; IR VDD 0.97%, VSS 1.01%",signoff-1.rst
 signoff-4,9c36bbf,whole sign-off on flow-3 (stopped after 2 h),+74.5 (sign-off),0,+0.9 (sign-off),,,"electrical FAIL: 14 pins of the inverted scan_en tree at 0.458 ns",signoff-4.rst
 signoff-5,working tree after 9c36bbf,"sign-off --only electrical,slack on an ECO round that read signoff-4's parasitics",+74.5 (sign-off),0,+4.7 (sign-off),,,"electrical FAIL: clock-gate enable 0.508 ns",signoff-4.rst
-flow-4,677f52e,GDS (ECO: scan_en slew repair, hold margin 5 ps),+62.0 (router extraction),0,+5.1 (router extraction),,0,"final cells 66,099 (56.92%)",signoff-4.rst
+flow-4,677f52e,"GDS (ECO: scan_en slew repair, hold margin 5 ps)",+62.0 (router extraction),0,+5.1 (router extraction),,0,"final cells 66,099 (56.92%)",signoff-4.rst
 signoff-6,677f52e,"sign-off --only electrical,slack on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,electrical PASS 13/13,signoff-4.rst
 signoff-8,677f52e,"sign-off --only size,bench,coverage,placement,routing,slack,power,ir --record on flow-4",+74.5 (sign-off),0,+0.9 (sign-off),,,"power 253.0 mW; wrote runs/signoff.csv (16 figures); record failed only on the stale pending row",signoff-4.rst
 signoff-7,677f52e,"whole sign-off on flow-4 with --record (clock audit unfinished when recorded)",+74.5 (sign-off),0,+0.9 (sign-off),,0,"23 checks PASS; clocks, sdc, constrained, exceptions, record, levels, faults not ended",signoff-4.rst
 signoff-9,523d7d8,"sign-off --only bench,goals (RTL and bench of 677f52e)",,,,,,goals 5 of 5 PASS,signoff-4.rst
+signoff-10,e017241,"whole sign-off on flow-4 (layout of 677f52e) with --record, -j 6",+74.5 (sign-off),0,+0.9 (sign-off),,0,"SIGNOFF PASS: 28 passed, 6 not applicable; 4 h 0 min 53 s",signoff-10.rst
+probe-1,a4dd306,"make extract-probe on flow-4: router extraction with cut resistances, written SPEF",+63.0 (probe SPEF),0,+5.1 (probe SPEF),,,"sign-off's SPEF: +74.5 setup, +0.9 hold",signoff-10.rst

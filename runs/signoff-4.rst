@@ -130,6 +130,8 @@ The four checks stand in ``signoff/pending`` as ``tool:`` rows, each with its st
 - clocks: ``make clock-report-final`` on ``flow-4`` with ``signoff-7``'s parasitics: the trees are built; port-register spread 26.7 ps at SS and 25.1 ps at FF in a window of 57.1 ps; register clock-pin slew at most 51.4 ps at SS against sign-off's 60 ps (held at SS and FF, where sign-off holds it at typical). The slew item was seen to fail on ``tests/cases/clock_report_weak_leaf.tcl``.
 - sdc, constrained, exceptions: sign-off's early checks on the stitched placement, which CI runs (``make early-placed``): 21 of 21, 19 of 19 and 3 of 3 on 677f52e.
 
+The rows were removed (commit f046bb1), and the whole run ``signoff-10`` on the same layout judged the four checks: all pass (``runs/signoff-10.rst``).
+
 signoff-8 and signoff-9
 -----------------------
 

@@ -9,9 +9,13 @@ rre,bench_workload_window_start_ns,3980.4
 rre,cell_area_um2,11861
 rre,core_area_um2,64403.9
 rre,die_area_um2,67184.6
+rre,excepted_endpoints,696
+rre,exceptions,9
 rre,hold_slack_ns,0.000911
+rre,max_delays_ns,1.1428
 rre,period_ns,1.1428
 rre,power_mw,252.988
 rre,setup_slack_ns,0.074534
 rre,synth_cells,50537
+rre,timed_endpoints,81538
 rre,wire_length_um,641429

@@ -10,58 +10,58 @@ The picture is the routed layout after the ECO round, before fill, from the flow
 
 ## State
 
-The design is **not signed off**.
-The final layout is `flow-4` (commit 677f52e); later commits change no file that the layout or sign-off reads, except the pending list and the record.
-On `flow-4` sign-off has passed lock, design, bench, coverage, size, structure, crossings, equiv, lvs, placement, rtl, grid, parasitics, electrical, slack, corners, gatesim, macros, power, routing, ir, mutants and drc in the whole run `signoff-7`, and goals in `signoff-9`. Run `signoff-8` wrote [runs/signoff.csv](runs/signoff.csv) (16 figures); its record check failed only on the pending row `rre:record`, which was then removed.
-No verdict yet: clocks, sdc, constrained and exceptions wait on sign-off's clock audit, which runs on one thread and had not ended after about three hours of `signoff-7`. The pending list is empty: a whole run on `flow-4` judges them, and a failing item goes back on the list with its reason. record, levels and faults come after them in the whole run and have no verdict on `flow-4` either.
-The records are in [runs/signoff-4.rst](runs/signoff-4.rst).
-The whole run `signoff-4` on the layout before (`flow-3`, commit 9c36bbf) failed electrical on one net of the inverted `scan_en` tree (0.458 ns against 0.32 ns at SS); the ECO round of 677f52e repairs it.
+The design is **signed off**: the whole run `signoff-10` of `signoff run signoff/rre.toml -j 6 --record` on the final layout `flow-4` (commit 677f52e), from a clean checkout of commit e017241, ended `SIGNOFF PASS rre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+The pending list is empty.
+The run took 4 h 0 min 53 s; its clock audit (one timer session a mode, on one thread) ended 3 h 34 min (`shift`) and 4 h 0 min (`func`) into it. Peak memory: 25.4 GB on the machine, 10.6 GB in the largest process.
+Later commits change no file that the layout or sign-off reads, except the record ([runs/signoff.csv](runs/signoff.csv), written by that run).
+The record is [runs/signoff-10.rst](runs/signoff-10.rst), with excerpts in `runs/signoff-10/`; earlier runs are in [runs/signoff-4.rst](runs/signoff-4.rst).
 
 Closed:
+- Whole sign-off of the final layout in both modes: `SIGNOFF PASS` (`signoff-10`, [runs/signoff-10.rst](runs/signoff-10.rst)).
 - Full-size RTL of every unit, with N_CTX set to 74 by the synthesised cell count ([runs/sizing.rst](runs/sizing.rst)).
 - Specification of the ports and registers ([doc/interface.rst](doc/interface.rst)), design plan ([doc/plan.rst](doc/plan.rst)), design review table ([doc/design_review.rst](doc/design_review.rst)), integration notes ([doc/integration.rst](doc/integration.rst)).
 - Model checking of the ordering rules ([doc/model.rst](doc/model.rst)); three faults found in the ingress rules and fixed.
-- Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI; two of the three mutants that survived now have a check that catches them ([runs/mutants-b2.rst](runs/mutants-b2.rst)); the new shift phase passes at gate level too (`signoff-7` gatesim, 24 of 24).
-- CI: `.ci/run` on a clean clone of 677f52e with an empty HOME: 9 steps passed, 0 failed, 18 min 42 s.
+- Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI; two of the three mutants that survived now have a check that catches them ([runs/mutants-b2.rst](runs/mutants-b2.rst)); the new shift phase passes at gate level too (`signoff-10` gatesim, 24 of 24).
+- CI: `.ci/run` on a clean clone of a4dd306 with an empty HOME: 9 steps passed, 0 failed, 15 min 40 s.
 - Constraints for `func` and `shift`; early sign-off passing on the stitched placement in CI.
 - The flow from RTL to GDS and the hand-off views, from a clean checkout (about 8 minutes in `flow-2`); the ECO round repairs the slew of the mode-constant `scan_en` trees that the timer does not see under case analysis.
 - IR-drop map of the final layout ([doc/ir_map.png](doc/ir_map.png), `make ir-map`): one panel a rail, VDD above VSS, blue at 0 mV to red at the 14 mV limit, grey where no cell pin lies (macros); macro outlines in white.
 
 Open:
-- Sign-off's clocks, sdc, constrained and exceptions checks have no verdict on the final layout (see State); their stand-ins pass: the project's clock report (`clock-report-final`: tree built, port-register spread, clock-pin slew) and sign-off's early sdc, constrained and exceptions checks on the stitched placement in CI.
-- Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on scan-chain hops (`signoff-6`). The ECO round repairs hold to 5 ps on the flow's own extraction (in memory, for timing), which reads the worst hop +5.1 ps. On sign-off's parasitics of the same layout the capture clock arrives 5.5 ps later, the launch clock 3.3 ps later and the data 2.2 ps sooner. Sign-off extracts with the kit's via resistances and keeps coupling capacitance in a written SPEF; the ECO round does not do so yet.
+- Hold at FF is thin: +0.9 ps with 10 ps of hold uncertainty, on a scan-chain hop (`signoff-10`). The ECO round repairs hold to 5 ps on the router's own extraction, which reads the worst hop +5.1 ps. The extraction probe (`make extract-probe`, run `probe-1`) reads +5.1 ps too with the kit's cut resistances set and the SPEF written, so the gap lies in the extractor, not in those settings. A chip that times this block flat may read its inner hold 4 to 6 ps worse still (sign-off's closing notes, asap7). Next: an ECO round timed on the parasitics of the extractor that sign-off uses.
 - One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
 - Hold repair adds 6,528 buffers in `flow-4` (5,244 BUFx2, 1,284 BUFx4), most on the ingress ports' minimum-delay paths.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and are estimates.
+- sign-off's drc check ran its deck on 136 of the die's 676 windows (`signoff-10`); other windows are drawn with `--seed`.
 
 RTL freeze: commit 45200ce holds the frozen RTL (`rtl/` has not changed since). At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6) and a core of 514.080 x 125.280 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sign-off's bench check on commit bffca4d and in `signoff-7`, layout figures from `flow-4` (commit 677f52e), timing, power and IR from sign-off runs `signoff-7` and `signoff-8` on `flow-4`, and the project's own checks run on the `flow-4` layout.
+Figures come from the runs in [runs/runs.csv](runs/runs.csv): the bench from sign-off's bench check on commit bffca4d and in `signoff-10`, layout figures from `flow-4` (commit 677f52e), timing, clocks, power and IR from the whole sign-off run `signoff-10` on `flow-4`, and the project's own checks run on the `flow-4` layout.
 
 | Target (the requirements, Targets) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +74.5 ps | `signoff-7` slack |
-| hold at FF (and SS), 10 ps uncertainty | slack >= 0 | +0.9 ps | `signoff-7` slack |
-| shift mode at 100 MHz | slack >= 0 | setup +4.47 ns at SS, hold +0.9 ps at FF | `signoff-7` slack reports on `flow-4` |
-| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `signoff-7` electrical |
-| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | slack passes; sdc passes on the stitched placement | `signoff-7` slack; CI `early-placed` sdc |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +74.5 ps | `signoff-10` slack |
+| hold at FF (and SS), 10 ps uncertainty | slack >= 0 | +0.9 ps | `signoff-10` slack |
+| shift mode at 100 MHz | slack >= 0 | setup +4.47 ns at SS, hold +0.9 ps at FF | `signoff-10` slack reports |
+| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `signoff-10` electrical |
+| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | slack passes; sdc 21 of 21, constrained 19 of 19 | `signoff-10` slack, sdc, constrained |
 | read latency, grant to first egress beat | 4 cycles | 4 | bench `latency` |
 | end-to-end latency, idle context | <= 10 cycles | 7 | bench `latency` |
 | sustained workload, cells a cycle in / out | >= 0.94 | 0.999 / 0.985 | bench `workload` (D = 2, limits 10) |
 | outline | 4:1 | 518.400 x 129.600 um (4.000:1), die 67,184.6 um2 | `flow-4`, floorplan check |
 | starting utilisation | 52% | 51.97% (final 56.92%) | floorplan check, `scripts/utilisation.tcl` on `flow-4` |
-| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-4`, floorplan check, `signoff-7` routing |
-| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.83% and 0.75% | `signoff-7` ir, `make ir-map` ([runs/signoff-7/ir_map.txt](runs/signoff-7/ir_map.txt)) |
+| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0 | `flow-4`, floorplan check, `signoff-10` routing |
+| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.83% and 0.75% | `signoff-10` ir; `make ir-map` on `signoff-7`'s ir folder, same layout ([runs/signoff-7/ir_map.txt](runs/signoff-7/ir_map.txt)) |
 | SLVT share of cells | <= 32% | 4.55% (3,005 of 66,099 cells of the final netlist) | `scripts/slvt_share.tcl` on `flow-4` |
 | scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 545 flops (0.6%); flush passes | floorplan check, `scan-flush` on `flow-4` |
-| port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 25.1 ps at FF | `clock-report-final` on `flow-4` |
+| port-register skew (design review R9) | 57.1 ps window | clk_core 26.7 ps at SS, 25.1 ps at FF (own report); sign-off: 14.7 ps at SS, 13.2 ps at FF | `clock-report-final` on `flow-4`; `signoff-10` clocks |
 | clock insertion, clk_core | (own figure) | mean 420.3 ps at SS, 255.8 ps at FF; skew 126.3 ps over all 17,312 pins at SS | `clock-report-final` on `flow-4` |
-| register clock-pin slew (stand-in for sign-off's clocks) | 60 ps (sign-off's ASAP7 figure, at typical) | clk_core 51.4 ps at SS, 29.9 ps at FF; clk_reg 29.7 ps at SS | `clock-report-final` on `flow-4` |
+| register clock-pin slew | 60 ps (sign-off's ASAP7 figure, at typical) | 31.5 ps at TT (sign-off); own report, held at SS and FF: clk_core 51.4 ps at SS, 29.9 ps at FF; clk_reg 29.7 ps at SS | `signoff-10` clocks; `clock-report-final` on `flow-4` |
 | withdrawn shape in the netlist | none | 0 of 850,718 instances | `scripts/check_withdrawn.tcl` on `flow-4` |
-| instances | about 50,000 | 50,561 synthesised cells at N_CTX 74 (50,537 by sign-off's count); 66,099 cells, 9,060 taps and 24 macros after layout | synthesis, `signoff-8`, `flow-4` |
-| power (workload window) | (reported) | 253.0 mW | `signoff-8` power ([runs/signoff.csv](runs/signoff.csv)) |
+| instances | about 50,000 | 50,561 synthesised cells at N_CTX 74 (50,537 by sign-off's count); 66,099 cells, 9,060 taps and 24 macros after layout | synthesis, `signoff-10`, `flow-4` |
+| power (workload window) | (reported) | 253.0 mW | `signoff-10` power ([runs/signoff.csv](runs/signoff.csv)) |
 
 
 ## Building
@@ -74,13 +74,14 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make` | synthesis, floorplan, power grid, pins, scan swap, placement, scan stitching, detailed placement, picture, floorplan check |
 | `make gds` | clock trees, routing, the ECO round, fill, final DEF and GDS in `build/final/` |
 | `make views views-cases` | hand-off views in `build/views/` (LEF, Liberty at SS and FF, SPEF, netlist, SDC) and their check |
-| `signoff run signoff/rre.toml` | the whole sign-off, on `build/final/`; on this layout its clock audit had not ended three hours into `signoff-7` |
+| `signoff run signoff/rre.toml` | the whole sign-off, on `build/final/`; about 4 hours at `-j 6` on this layout (`signoff-10`) |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make early-placed` | sign-off's early constraint and tap checks on the stitched placement |
 | `make eqcheck-placed` | equivalence of the stitched netlist with the RTL |
 | `make unit xcheck scan-flush slvt withdrawn check-cases clock-report-final clock-report-cases` | the project's own checks |
 | `make ir-map ir-map-cases` | the IR-drop map from the last sign-off run's `ir/` folder, and the map script on its deliberately wrong inputs |
 | `make final-report` | slack of the final layout on sign-off's parasitics, one timer run a mode and corner |
+| `make extract-probe` | the router's own extraction of the final checkpoint with the kit's cut resistances, written as SPEF, and the final report on it |
 | `make model` | model checking of the ordering rules (outside CI; needs Rumur) |
 | `make ci` | the CI steps; `.ci/run` installs what they use and runs it, and is the test command |
 
