@@ -205,6 +205,9 @@ include mk/hold.mk
 include mk/congestion.mk
 include mk/correlation.mk
 include mk/signoff.mk
+include mk/eco.mk
+include tools/eco.mk
+include mk/spares.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4

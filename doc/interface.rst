@@ -560,6 +560,12 @@ Enable bits of contexts ``N_CTX`` and above read 0 and ignore writes.
      - 16
      - [7:0]
      - completion credit limit, 0 to 255
+   * - 0x03
+     - ``REVISION``
+     - RO
+     - 0x0101
+     - [15:0]
+     - revision of the block, major in [15:8] and minor in [7:0]; new in 1.1
    * - 0x04
      - ``CTX_ENABLE0``
      - RW
@@ -650,6 +656,10 @@ Enable bits of contexts ``N_CTX`` and above read 0 and ignore writes.
      - 0
      - [15:0]
      - completion credit returns with none outstanding; saturates at 0xFFFF
+
+``REVISION`` reads 0x0000_0101 (major 1, minor 1) in release 1.1.
+In release 1.0, address 0x03 is unmapped and reads 0.
+The value is set in metal, so a metal-only revision of the layout can change it.
 
 Counter rules:
 
