@@ -206,3 +206,106 @@ Threshold voltages
 
 Flops and clock buffers use one flavour (LVT).
 Synthesis mixes LVT, RVT and SLVT; SLVT is at most 32% of the cells, measured on the final netlist by ``scripts/slvt_share.tcl``.
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to the routed 1.0 layout, so that a fix found after the masks are made can be wired in metal alone.
+The ECO stage ``eco/flow/spares.tcl`` places them in free sites of the layout without fill, and no 1.0 cell moves.
+The stage fails if a 1.0 cell has moved, if the placement is not legal, or if the spares come to less than 1% or more than 2% of the standard-cell area.
+
+The spares stand in 57 islands of 24 cells, 1,368 cells in all.
+Every island holds the same mix, in the flops' flavour (LVT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Each
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx2``
+     - 2
+     - gates of a control fix
+   * - ``BUFx2``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``NAND3x1``, ``NOR3x1``, ``XOR2x2``, ``XNOR2x2``
+     - 1
+     - gates of a control fix
+   * - ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67``
+     - 1
+     - hold padding for a new register path at FF
+   * - ``SDFHx1``
+     - 1
+     - spare register, stitched into a scan chain
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1
+     - ties for the island's inputs
+
+An island takes 2.654 um2, and its cells lie within 8 um of its centre.
+The 57 islands take 151.3 um2, which is 1.31% of the 11,553.9 um2 of standard cells in the 1.0 layout before fill (62,578 cells, taps aside).
+These figures come from the stage run on the 1.0 routed layout before fill.
+
+Places
+^^^^^^
+
+A base grid covers the standard-cell area at a pitch of 30 um east to west and 27 um south to north.
+Its points fall in the north and south strips along the whole die and in the control region.
+The units that a control fix is most likely to touch get extra islands on a grid of half that pitch, at the points with the most of their flops within one pitch.
+The allocator has no registers of its own, so its islands follow the free lists it reads.
+The picture ``doc/spares.png`` (``make spares-picture``) shows every island by its number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Near
+     - Centres (x, y in um)
+   * - 00, 01
+     - register port front end (``clk_reg`` flops)
+     - (114.7, 116.9), (99.7, 116.9)
+   * - 02 to 05
+     - drain
+     - (174.7, 22.4), (144.7, 8.9), (174.7, 8.9), (159.7, 8.9)
+   * - 06 to 08
+     - allocator and free lists
+     - (294.7, 49.4), (294.7, 62.9), (219.7, 62.9)
+   * - 09 to 13
+     - context table
+     - (219.7, 22.4), (204.7, 22.4), (309.7, 22.4), (204.7, 8.9), (219.7, 8.9)
+   * - 14 to 16
+     - credit loops
+     - (174.7, 116.9), (189.7, 116.9), (159.7, 116.9)
+   * - 17 to 19
+     - register port (``clk_core`` registers)
+     - (168.7, 110.9), (153.7, 110.9), (219.7, 103.4)
+   * - 20 to 35
+     - base grid, south strip
+     - y 15.7, x from 17.2 to 497.2 every 30 um, except 257.2
+   * - 36 to 40
+     - base grid, control region
+     - (317.2, 42.7), (317.2, 69.7), (227.2, 96.7), (287.2, 96.7), (317.2, 96.7)
+   * - 41 to 56
+     - base grid, north strip
+     - y 123.7, x from 17.2 to 497.2 every 30 um, except 257.2
+
+No island cell lies in the link-RAM channel, where global routing is tightest (x 244.7 to 273.8 um over the core's height, the two link columns' pin edges widened by 6 um).
+Nor does one lie within 6 um of a register file's pin edge, within 3 um of a macro, or in a cell-store pin channel, which carries only the slices' datapath.
+A fresh global route of the layout with the spares (``make congestion-map`` on the stage's DEF) has no overflow.
+Its worst edge is the same as without them (M3 at 222.9, 110.6 um, north of the free lists, 12 wires on 12 tracks), and the spares add 0.23% to the tracks used.
+
+Connections
+^^^^^^^^^^^
+
+The inputs of each NAND, AND and OAI gate are tied to the island's ``TIEHIx1``, and every other input to its ``TIELOx1``.
+Outputs are left open.
+Gates, ties and tie nets are dont_touch, and every spare is placed fixed, so that no later repair resizes, moves or sweeps them.
+
+The spare flop ties only D low.
+Its clock comes from the nearest clock-tree leaf of its own domain that no clock gate drives, and its SE pin from the nearest net of the ``scan_en`` buffer tree.
+Islands 00 and 01 carry the two ``clk_reg`` flops, beside the register port's front end, and every other island a ``clk_core`` flop.
+Each flop is stitched into the chain hop that it lengthens least, between two flops of its own clock that are not a synchroniser pair, so no lockup latch is added.
+No chain takes more than four spares, and the 32 chains hold 542 to 548 flops (542 to 545 in 1.0).
+The chain report of the stage (``e2_spares.chains``) lists the chains in the 1.0 format, with the spares in their places.
+
+The spare flop is not dont_touch.
+It is live in its chain, which keeps it, and its clock, enable and scan nets must stay open to the hold repair after the ECO route.
+
+To use a spare, you must first clear dont_touch on the cell and on its tie net, because the database refuses to disconnect a pin of either.

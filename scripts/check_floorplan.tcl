@@ -710,6 +710,161 @@ item scan {
   }
 }
 
+# Clock gate on the way from a clock pin's net back to its port
+proc clock_gated {net} {
+  for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set d [driver_of $net]
+    if {$d eq "NULL"} {
+      return 0
+    }
+    set cell [$d getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    if {![is_repeater $cell]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+# Spare cells (release 1.1): islands named spare_NN_*, each with its two ties,
+# the four HB delay cells and one scan flop. Gates and ties are dont_touch,
+# with every input on a tie of their island and no load on their outputs. The
+# flop has D tied and its clock from an ungated leaf of the tree; a clk_reg
+# flop lies beside the register port's clk_reg flops. No spare lies in the
+# link-RAM channel. A layout without spares passes.
+set spare_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set spare_spread_um 12.0
+set clk_reg_reach_um 30.0
+item spares {
+  set bad {}
+  set islands [dict create]
+  set spare_area 0.0
+  set other_area 0.0
+  foreach c $cells {
+    set master [$c getMaster]
+    if {[regexp {^spare_(\d+)_} [$c getName] -> island]} {
+      dict lappend islands $island $c
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    } elseif {![regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} {
+      set other_area [expr {$other_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  # Link-RAM channel: between the pin edges of the two link columns
+  set channel {}
+  foreach m [dict values $link_macros] {
+    set b [$m getBBox]
+    lappend channel [um [expr {[pin_side $m] eq "east" ? [$b xMax] : [$b xMin]}]]
+  }
+  set channel_lx [tcl::mathfunc::min {*}$channel]
+  set channel_ux [tcl::mathfunc::max {*}$channel]
+  # clk_reg flops of the register port, outside the spares
+  set front {}
+  foreach c $cells {
+    if {[string match u_regs.* [$c getName]] && [string match SDF* [[$c getMaster] getName]]
+        && [source_port [[$c findITerm CLK] getNet]] eq "clk_reg"} {
+      lappend front [[$c getBBox] xMin] [[$c getBBox] yMin]
+    }
+  }
+  dict for {island members} $islands {
+    set kinds [dict create]
+    set ties [dict create]
+    set sx 0.0
+    set sy 0.0
+    foreach c $members {
+      set master [[$c getMaster] getName]
+      regexp {^([A-Za-z0-9]+)_} $master -> kind
+      dict incr kinds $kind
+      if {[string match TIE* $master]} {
+        foreach iterm [$c getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set ties [$iterm getNet] 1
+          }
+        }
+      }
+      set b [$c getBBox]
+      set sx [expr {$sx + [um [expr {([$b xMin] + [$b xMax]) / 2}]]}]
+      set sy [expr {$sy + [um [expr {([$b yMin] + [$b yMax]) / 2}]]}]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    foreach kind [concat TIEHIx1 TIELOx1 $spare_delay_cells SDFHx1] {
+      if {![dict exists $kinds $kind]} {
+        lappend bad "island $island has no $kind"
+      }
+    }
+    foreach c $members {
+      set name [$c getName]
+      set master [[$c getMaster] getName]
+      set b [$c getBBox]
+      set x [um [expr {([$b xMin] + [$b xMax]) / 2}]]
+      set y [um [expr {([$b yMin] + [$b yMax]) / 2}]]
+      if {abs($x - $cx) + abs($y - $cy) > $spare_spread_um} {
+        lappend bad "$name lies [format %.1f [expr {abs($x - $cx) + abs($y - $cy)}]] um from its island"
+      }
+      if {$x > $channel_lx && $x < $channel_ux} {
+        lappend bad "$name in the link-RAM channel"
+      }
+      if {[string match SDF* $master]} {
+        set d [[$c findITerm D] getNet]
+        if {$d eq "NULL" || ![dict exists $ties $d]} {
+          lappend bad "$name: D not on a tie of its island"
+        }
+        set clock [[$c findITerm CLK] getNet]
+        set domain [source_port $clock]
+        set driver [expr {$clock eq "NULL" ? "NULL" : [driver_of $clock]}]
+        if {$domain ni {clk_core clk_reg} || $driver eq "NULL" || ![is_repeater [$driver getInst]] || [clock_gated $clock]} {
+          lappend bad "$name: clock not from an ungated leaf of the tree"
+        }
+        if {$domain eq "clk_reg"} {
+          set near 0
+          foreach {fx fy} $front {
+            if {abs($fx - [$b xMin]) + abs($fy - [$b yMin]) <= round($clk_reg_reach_um * $unit)} {
+              set near 1
+              break
+            }
+          }
+          if {!$near} {
+            lappend bad "$name: clk_reg spare farther than $clk_reg_reach_um um from the register port's clk_reg flops"
+          }
+        }
+        continue
+      }
+      if {![$c isDoNotTouch]} {
+        lappend bad "$name is not dont_touch"
+      }
+      foreach iterm [$c getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ![dict exists $ties $net]} {
+            lappend bad "$name/[[$iterm getMTerm] getName] not on a tie of its island"
+          }
+        } elseif {[$iterm isOutputSignal] && ![string match TIE* $master] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend bad "$name drives [[$load getInst] getName]"
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $islands] == 0} {
+    pass spares "no spare cells"
+  } elseif {[llength $bad] == 0} {
+    pass spares [format "%d islands, %d cells, %.1f um2 (%.2f%% of the other standard cells), tied, kept, none in the link-RAM channel" \
+      [dict size $islands] [llength [concat {*}[dict values $islands]]] $spare_area [expr {100.0 * $spare_area / $other_area}]]
+  } else {
+    fail spares "[llength $bad] faults, first [lrange $bad 0 4]"
+  }
+}
+
 # Taps: every placed cell within 30 um of a tap in its own row (the kit's
 # tap distance for sign-off)
 item taps {

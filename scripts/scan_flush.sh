@@ -6,7 +6,8 @@
 # mode with tests/scan/rre_scan_tb.sv, derives each chain's length and
 # inversion from the first and checks the second against them. The lengths
 # are then held to CHAIN_REPORT (lines: chain position instance kind domain;
-# default the newest *.chains beside the netlist), counting its flops.
+# default the newest *.chains beside the netlist, and none fails), counting
+# its flops.
 # Cell models are the kit's, read from $FLOW_HOME at run time. The kit's
 # models are RVT only, so a run-time copy of the netlist names every cell's
 # RVT twin, which has the same function. Tap, fill and decap cells take the
@@ -27,6 +28,10 @@ report=${2:-}
 if [ -z "$report" ]; then
   report=$(ls -t "$(dirname "$netlist")"/*.chains 2>/dev/null | head -n 1)
 fi
+# A netlist without its report (an ECO's final netlist, say) fails, so that
+# lengths are never left uncompared
+[ -n "$report" ] || fail "no chain report given or beside $netlist"
+[ -r "$report" ] || fail "cannot read chain report $report"
 build=${3:-$root/build/scan_flush}
 mkdir -p "$build"
 build=$(realpath "$build")
@@ -61,25 +66,20 @@ chains=$(grep -c '^scan_flush: chain ' "$log")
 [ "$chains" -eq 32 ] || fail "$chains chains reported, 32 expected"
 
 # Hold the lengths to the chain report
-if [ -z "$report" ]; then
-  echo "scan_flush: no chain report found; lengths not compared"
-else
-  [ -r "$report" ] || fail "cannot read chain report $report"
-  echo "scan_flush: chain report $report"
-  awk '
-    FNR == NR && /^[0-9]/ && $4 == "flop" { flops[$1]++; next }
-    FNR == NR { next }
-    /^scan_flush: chain / {
-      chain = $3; length_seen = $5; compared++
-      if (flops[chain] != length_seen) {
-        printf "scan_flush: chain %d: %d flops shifted, %d in the report\n", chain, length_seen, flops[chain]
-        bad++
-      }
+echo "scan_flush: chain report $report"
+awk '
+  FNR == NR && /^[0-9]/ && $4 == "flop" { flops[$1]++; next }
+  FNR == NR { next }
+  /^scan_flush: chain / {
+    chain = $3; length_seen = $5; compared++
+    if (flops[chain] != length_seen) {
+      printf "scan_flush: chain %d: %d flops shifted, %d in the report\n", chain, length_seen, flops[chain]
+      bad++
     }
-    END {
-      for (chain in flops) reported++
-      printf "scan_flush: %d chains compared with the report, %d differ, %d chains in the report\n", compared, bad, reported
-      exit (bad > 0 || reported != compared)
-    }' "$report" "$log" || fail "chain lengths differ from $report"
-fi
+  }
+  END {
+    for (chain in flops) reported++
+    printf "scan_flush: %d chains compared with the report, %d differ, %d chains in the report\n", compared, bad, reported
+    exit (bad > 0 || reported != compared)
+  }' "$report" "$log" || fail "chain lengths differ from $report"
 echo "scan_flush: PASS"
