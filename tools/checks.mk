@@ -13,9 +13,11 @@ scan-flush-sim:
 # Scan flush of the newest netlist of the layout flow (stitched from scan_stitch on)
 SCAN_NETLIST ?= $(firstword $(shell ls -t build/pnr/*.v 2>/dev/null))
 SCAN_BUILD ?= build/scan_flush
+# Chain report to hold the lengths to (empty: the newest *.chains beside the netlist)
+SCAN_CHAINS ?=
 
 .PHONY: scan-flush
 
 scan-flush:
 	@test -n "$(SCAN_NETLIST)" || { echo "scan_flush: FAIL: no netlist under build/pnr"; exit 1; }
-	scripts/scan_flush.sh $(SCAN_NETLIST) "" $(SCAN_BUILD)
+	scripts/scan_flush.sh $(SCAN_NETLIST) "$(SCAN_CHAINS)" $(SCAN_BUILD)
