@@ -8,40 +8,72 @@ SIGNOFF_RUN_DIR ?= $(BUILD)/signoff-run
 SIGNOFF_RUN_STEPS ?=
 SIGNOFF_RUN_DRY ?= 0
 FINAL_NETLIST ?= $(FINAL_DIR)/rre.v
+FINAL_ODB ?= $(PNR_BUILD)/11_final.odb
+# Synthesised netlist that the withdrawn-shape check reads with the layout's
+WITHDRAWN_SYNTH ?= $(NETLIST)
 
-.PHONY: signoff check-final withdrawn-final utilisation-final handoff
+# Release 1.1: the ECO layout, with its views, reports and sign-off beside it
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff-release
+ECO_SIGNOFF_RUN_DIR ?= $(ECO_BUILD)/signoff-run
+ECO_FINAL_ODB ?= $(ECO_PNR)/e5_final.odb
+ECO_CHECK_VARS = FINAL_DIR=$(ECO_FINAL) FINAL_ODB=$(ECO_FINAL_ODB) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) \
+  VIEWS_IN=$(ECO_FINAL_ODB) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_SCRATCH=$(ECO_BUILD)/views-check \
+  WITHDRAWN_SYNTH=$(ECO_NETLIST) SCAN_ORDER_CASE_DIR=$(ECO_BUILD)/scan-order-cases HOLD_OUT=$(ECO_BUILD)/hold \
+  CORRELATION_FLOW_DEF=$(ECO_PNR)/e4_hold.def CORRELATION_FLOW_SPEF=$(ECO_PNR)/e4_hold.spef \
+  CORRELATION_OUT=$(ECO_BUILD)/correlation HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+.PHONY: signoff signoff-1.0 check-final withdrawn-final utilisation-final handoff
 
 # The driver gets make as MAKE_COMMAND, not MAKE: a line that names MAKE runs
 # under make -n too, which would start the whole sign-off
+signoff_run = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) SIGNOFF="$(SIGNOFF)" \
+  SIGNOFF_RELEASE_JOBS=$(SIGNOFF_RELEASE_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
+  SIGNOFF_RUN_STEPS="$(SIGNOFF_RUN_STEPS)" SIGNOFF_RUN_DRY=$(SIGNOFF_RUN_DRY) \
+  MAKE="$(MAKE_COMMAND)" scripts/signoff_run.sh
+
+# Release 1.1: the 1.0 layout, the ECO on it, and the checks on the ECO layout
 signoff:
-	BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) FINAL_DIR=$(FINAL_DIR) FINAL_NETLIST=$(FINAL_NETLIST) \
-	  SIGNOFF="$(SIGNOFF)" SIGNOFF_RELEASE_OUT=$(SIGNOFF_RELEASE_OUT) \
-	  SIGNOFF_RELEASE_JOBS=$(SIGNOFF_RELEASE_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
-	  SIGNOFF_RUN_DIR=$(SIGNOFF_RUN_DIR) SIGNOFF_RUN_STEPS="$(SIGNOFF_RUN_STEPS)" \
-	  SIGNOFF_RUN_DRY=$(SIGNOFF_RUN_DRY) MAKE="$(MAKE_COMMAND)" scripts/signoff_run.sh
+	SIGNOFF_RELEASE=1.1 SIGNOFF_CONFIG=signoff/rre_eco.toml \
+	  SIGNOFF_FINAL_DIR=$(ECO_FINAL) SIGNOFF_FINAL_NETLIST=$(ECO_FINAL)/rre.v \
+	  SIGNOFF_SCAN_NETLIST=$(ECO_PNR)/e5_final.v SIGNOFF_SCAN_CHAINS=$(ECO_PNR)/e2_spares.chains \
+	  SIGNOFF_SCAN_BUILD=$(ECO_BUILD)/scan_flush \
+	  SIGNOFF_RELEASE_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_RUN_DIR) \
+	  SIGNOFF_CHECK_VARS="$(ECO_CHECK_VARS)" $(signoff_run)
+
+# Release 1.0 as it was signed off
+signoff-1.0:
+	SIGNOFF_RELEASE=1.0 SIGNOFF_CONFIG=signoff/rre.toml \
+	  SIGNOFF_FINAL_DIR=$(FINAL_DIR) SIGNOFF_FINAL_NETLIST=$(FINAL_NETLIST) \
+	  SIGNOFF_RELEASE_OUT=$(SIGNOFF_RELEASE_OUT) SIGNOFF_RUN_DIR=$(SIGNOFF_RUN_DIR) $(signoff_run)
+
+# Sign-off's function checks on the 1.1 sources: lock, design, bench
+.PHONY: eco-function
+eco-function: eco-src
+	$(SIGNOFF) run signoff/rre_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(SIGNOFF_DIR)/eco-function
 
 # Checks of the final layout. They read the checkpoint as it was built and
 # never rebuild a stage, so that a release run judges the layout it signed off
 final_built = @test -s $(1) || { echo "$@: FAIL: $(1) is missing or empty (make gds builds it)"; exit 1; }
 
 check-final: scripts/check_floorplan.tcl
-	$(call final_built,$(PNR_BUILD)/11_final.odb)
+	$(call final_built,$(FINAL_ODB))
 	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
 	@mkdir -p $(REPORTS)
-	CHECK_DB=$(PNR_BUILD)/11_final.odb CHECK_LEGAL=1 $(CHECK_ENV) \
+	CHECK_DB=$(FINAL_ODB) CHECK_LEGAL=1 $(CHECK_ENV) \
 	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_final.txt | grep -E '^(PASS|FAIL|check_floorplan)'
 
 withdrawn-final: withdrawn-cases
-	$(call final_built,$(NETLIST))
+	$(call final_built,$(WITHDRAWN_SYNTH))
 	$(call final_built,$(PNR_BUILD)/6_scan_stitch.v)
 	$(call final_built,$(FINAL_NETLIST))
-	tclsh scripts/check_withdrawn.tcl $(NETLIST) $(PNR_BUILD)/6_scan_stitch.v $(FINAL_NETLIST)
+	tclsh scripts/check_withdrawn.tcl $(WITHDRAWN_SYNTH) $(PNR_BUILD)/6_scan_stitch.v $(FINAL_NETLIST)
 
 utilisation-final: scripts/utilisation.tcl
-	$(call final_built,$(PNR_BUILD)/11_final.odb)
+	$(call final_built,$(FINAL_ODB))
 	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
 	@mkdir -p $(REPORTS)
-	CHECK_DB=$(PNR_BUILD)/11_final.odb $(PNR) scripts/utilisation.tcl 2>&1 \
+	CHECK_DB=$(FINAL_ODB) $(PNR) scripts/utilisation.tcl 2>&1 \
 	  | tee $(REPORTS)/utilisation_final.txt | grep '^utilisation'
 
 # Hand-off: the final GDS, the views and the neighbours' pin orders, as built;

@@ -6,8 +6,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 
 build=${BUILD:-build}
 pnr_build=${PNR_BUILD:-$build/pnr}
-final_dir=${FINAL_DIR:-$build/final}
-final_netlist=${FINAL_NETLIST:-$final_dir/rre.v}
+release=${SIGNOFF_RELEASE:-1.0}
+config=${SIGNOFF_CONFIG:-signoff/rre.toml}
+# The release's own names: make exports FINAL_DIR and others to every
+# stage, and the build step must keep the 1.0 values
+final_dir=${SIGNOFF_FINAL_DIR:-$build/final}
+final_netlist=${SIGNOFF_FINAL_NETLIST:-$final_dir/rre.v}
+scan_netlist=${SIGNOFF_SCAN_NETLIST:-$pnr_build/11_final.v}
+scan_chains=${SIGNOFF_SCAN_CHAINS:-$pnr_build/8_scan_order.chains}
+scan_build=${SIGNOFF_SCAN_BUILD:-$build/scan_flush}
 run_dir=${SIGNOFF_RUN_DIR:-$build/signoff-run}
 out=${SIGNOFF_RELEASE_OUT:-$build/signoff-release}
 jobs=${SIGNOFF_RELEASE_JOBS:-6}
@@ -15,42 +22,74 @@ record=${SIGNOFF_RECORD:-0}
 dry=${SIGNOFF_RUN_DRY:-0}
 signoff_command=${SIGNOFF:-signoff}
 make_command=${MAKE:-make}
+# Paths of the release's own layout, views and reports, as make variables
+# for every step after the layout is built (none for 1.0)
+read -r -a check_vars <<< "${SIGNOFF_CHECK_VARS:-}"
 
-all_steps=(build views signoff floorplan scan-order-cases scan-flush xcheck slvt withdrawn utilisation
-  clock-report hold-breakdown views-cases handoff ir-map correlation)
+# Steps of each release, and the steps that build its layout
+case $release in
+  1.0)
+    all_steps=(build views signoff floorplan scan-order-cases scan-flush xcheck slvt withdrawn utilisation
+      clock-report hold-breakdown views-cases handoff ir-map correlation)
+    layout_steps=build
+    ;;
+  1.1)
+    all_steps=(build eco views signoff floorplan scan-order-cases scan-flush xcheck slvt withdrawn utilisation
+      clock-report hold-breakdown views-cases handoff ir-map correlation revision-check)
+    layout_steps="build eco"
+    ;;
+  *)
+    echo "signoff-run: FAIL: no release $release (1.0 or 1.1)"
+    exit 1
+    ;;
+esac
 
 # Steps that need another step to have passed
-declare -A needs=(
-  [views]=build [signoff]=build [floorplan]=build [scan-order-cases]=build [scan-flush]=build [slvt]=build
-  [withdrawn]=build [utilisation]=build [clock-report]=build [hold-breakdown]=build
-  [views-cases]="build views" [handoff]="build views" [ir-map]=build [correlation]=build
-)
+declare -A needs=([eco]=build [views-cases]="$layout_steps views" [handoff]="$layout_steps views")
+for name in "${all_steps[@]}"; do
+  case $name in
+    build | eco | views-cases | handoff) ;;
+    *) needs[$name]=$layout_steps ;;
+  esac
+done
 
 # Set the command of one step
 step_command() {
   local sub=("$make_command" --no-print-directory BUILD="$build")
+  local check=("${sub[@]}" "${check_vars[@]}")
   case $1 in
     build) command=("${sub[@]}" all gds) ;;
-    views) command=("${sub[@]}" views) ;;
+    eco) command=("${sub[@]}" eco) ;;
+    views) command=("${check[@]}" views) ;;
     signoff)
-      command=("$signoff_command" run signoff/rre.toml -j "$jobs" --out "$out")
+      command=("$signoff_command" run "$config" -j "$jobs" --out "$out")
       if [ "$record" = 1 ]; then
         command+=(--record)
       fi
       ;;
-    floorplan) command=("${sub[@]}" check-final) ;;
-    scan-order-cases) command=("${sub[@]}" scan-order-cases) ;;
-    scan-flush) command=("${sub[@]}" scan-flush SCAN_NETLIST="$pnr_build/11_final.v" SCAN_BUILD="$build/scan_flush") ;;
-    xcheck) command=("${sub[@]}" xcheck XCHECK_BUILD="$build/xcheck") ;;
-    slvt) command=("${sub[@]}" slvt SLVT_NETLIST="$final_netlist") ;;
-    withdrawn) command=("${sub[@]}" withdrawn-final FINAL_NETLIST="$final_netlist") ;;
-    utilisation) command=("${sub[@]}" utilisation-final) ;;
-    clock-report) command=("${sub[@]}" clock-report-final SIGNOFF_OUT="$out") ;;
-    hold-breakdown) command=("${sub[@]}" hold-breakdown SIGNOFF_OUT="$out") ;;
-    views-cases) command=("${sub[@]}" views-cases) ;;
-    handoff) command=("${sub[@]}" handoff) ;;
-    ir-map) command=("${sub[@]}" ir-map SIGNOFF_OUT="$out" IR_MAP_DIR="$out/ir") ;;
-    correlation) command=("${sub[@]}" correlation SIGNOFF_OUT="$out") ;;
+    floorplan) command=("${check[@]}" check-final) ;;
+    scan-order-cases) command=("${check[@]}" scan-order-cases) ;;
+    scan-flush)
+      command=("${check[@]}" scan-flush SCAN_NETLIST="$scan_netlist" SCAN_CHAINS="$scan_chains" SCAN_BUILD="$scan_build")
+      ;;
+    xcheck)
+      # Release 1.1 runs the four-state check on its patched sources
+      if [ "$release" = 1.1 ]; then
+        command=("${check[@]}" eco-xcheck)
+      else
+        command=("${check[@]}" xcheck XCHECK_BUILD="$build/xcheck")
+      fi
+      ;;
+    slvt) command=("${check[@]}" slvt SLVT_NETLIST="$final_netlist") ;;
+    withdrawn) command=("${check[@]}" withdrawn-final FINAL_NETLIST="$final_netlist") ;;
+    utilisation) command=("${check[@]}" utilisation-final) ;;
+    clock-report) command=("${check[@]}" clock-report-final SIGNOFF_OUT="$out") ;;
+    hold-breakdown) command=("${check[@]}" hold-breakdown SIGNOFF_OUT="$out") ;;
+    views-cases) command=("${check[@]}" views-cases) ;;
+    handoff) command=("${check[@]}" handoff) ;;
+    ir-map) command=("${check[@]}" ir-map SIGNOFF_OUT="$out" IR_MAP_DIR="$out/ir") ;;
+    correlation) command=("${check[@]}" correlation SIGNOFF_OUT="$out") ;;
+    revision-check) command=("${check[@]}" revision-check revision-check-cases) ;;
     *) return 1 ;;
   esac
 }
@@ -122,12 +161,24 @@ run_step() {
   echo "signoff-run: step $name ${result[$name]} (${seconds[$name]} s)"
 }
 
-# Run sign-off under /usr/bin/time. Sign-off reads build/final (signoff/rre.toml)
-# whatever BUILD is, so another final folder is refused rather than judged stale
+# Folder of the final DEF that a configuration names under [files]
+config_final_dir() {
+  local def
+  def=$(sed -n 's/^def *= *"\(.*\)"/\1/p' "$config" | head -n 1)
+  [ -n "$def" ] && dirname "$def"
+}
+
+# Run sign-off under /usr/bin/time. Sign-off reads the final folder that its
+# configuration names whatever BUILD is, so another one is refused rather than
+# judged stale
 run_signoff() {
-  local log=$1 status=0
-  if [ "$(realpath -m "$final_dir")" != "$(realpath -m build/final)" ]; then
-    echo "signoff-run: FAIL: signoff/rre.toml reads build/final, not $final_dir" > "$log"
+  local log=$1 status=0 named
+  named=$(config_final_dir) || {
+    echo "signoff-run: FAIL: $config names no final DEF" > "$log"
+    return 1
+  }
+  if [ "$(realpath -m "$final_dir")" != "$(realpath -m "$named")" ]; then
+    echo "signoff-run: FAIL: $config reads $named, not $final_dir" > "$log"
     return 1
   fi
   if [ -x /usr/bin/time ]; then
@@ -168,7 +219,7 @@ main() {
   trap 'kill "$sampler" 2>/dev/null' EXIT
   local begin
   begin=$(date +%s)
-  echo "signoff-run: steps ${steps[*]}; sign-off -j $jobs, out $out$([ "$dry" = 1 ] && echo ', dry run')"
+  echo "signoff-run: release $release, $config; steps ${steps[*]}; sign-off -j $jobs, out $out$([ "$dry" = 1 ] && echo ', dry run')"
 
   declare -gA result=() seconds=() peak=()
   for name in "${steps[@]}"; do
@@ -189,6 +240,8 @@ main() {
   done
   {
     echo "signoff-run summary"
+    echo "release $release"
+    echo "config $config"
     echo "commit $(git rev-parse HEAD 2>/dev/null || echo unknown)$([ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ] && echo ', with changes')"
     echo "started $(date -d "@$begin" '+%Y-%m-%d %H:%M:%S')"
     [ "$dry" = 1 ] && echo "dry run: no step was run"
