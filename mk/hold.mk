@@ -59,7 +59,8 @@ hold-breakdown: $(HOLD_TABLES)
 
 # Each case spoils one input in the cell session; the breakdown must fail
 # with the message that the case names
-HOLD_CASES := $(wildcard tests/cases/hold_breakdown_*.tcl)
+# Cases named _eco_ need the spares of the 1.1 layout
+HOLD_CASES ?= $(filter-out %_eco_spare_wired.tcl,$(wildcard tests/cases/hold_breakdown_*.tcl))
 hold-breakdown-cases: $(HOLD_TABLES) $(HOLD_CASES)
 	$(call hold_exists,$(HOLD_AFTER))
 	@fail=0; for c in $(HOLD_CASES); do \

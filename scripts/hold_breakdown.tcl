@@ -369,10 +369,26 @@ foreach file $tables {
 set repair_cells {}
 set inserted 0
 set resized 0
+set spares 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set delay_cell [string match HB* $master]
+
+  # Leave out spare delay cells while their outputs are open. A spare that a
+  # later fix has wired up is classed like any other repair cell.
+  if {$delay_cell && [string match spare_* $name]} {
+    set open 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {$open} {
+      incr spares
+      continue
+    }
+  }
   if {[dict exists $before $name]} {
     if {$delay_cell && ![string match HB* [dict get $before $name]]} {
       lappend repair_cells $inst
@@ -383,7 +399,7 @@ foreach inst [$block getInsts] {
     incr inserted
   }
 }
-puts "hold_breakdown: [llength $repair_cells] repair cells: $inserted inserted, $resized resized to HB delay cells"
+puts "hold_breakdown: [llength $repair_cells] repair cells: $inserted inserted, $resized resized to HB delay cells; $spares spare delay cells left out"
 if {[llength $repair_cells] == 0} {
   fail "$after_def holds no repair cells"
 }

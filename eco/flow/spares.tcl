@@ -544,8 +544,11 @@ set spare_count 0
 set island_lines {}
 foreach island $islands {
   set prefix [format spare_%02d $index]
-  set high [odb::dbNet_create $block ${prefix}_tie_high]
-  set low [odb::dbNet_create $block ${prefix}_tie_low]
+
+  # Name the tie nets apart from the tie cells, since a netlist reader
+  # refuses a net and a cell of one name
+  set high [odb::dbNet_create $block ${prefix}_one]
+  set low [odb::dbNet_create $block ${prefix}_zero]
   touch $high
   touch $low
   set counts [dict create]
