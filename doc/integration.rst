@@ -154,6 +154,37 @@ Registers
 The register port runs on ``clk_reg`` with a request and acknowledge handshake.
 The register map and the handshake are in the interface specification, Register port.
 
+Revision
+^^^^^^^^
+
+``REVISION`` (address 0x03) reads 0x0000_0101 in release 1.1, major 1 in bits [15:8] and minor 1 in bits [7:0].
+In release 1.0 the address is unmapped and reads 0, so software can tell the two apart.
+
+Each of the 16 bits comes from a kept buffer whose input sits on a tie-high or tie-low cell, with the opposite tie placed beside it in the same row (instances ``u_regs.u_revision.bit<i>_buf``, ``bit<i>_tie_hi`` and ``bit<i>_tie_lo``).
+A metal-only revision changes a bit by moving its buffer's input from one tie to the other, a connection within the three cells' span.
+``make revision-check`` holds the final netlist and DEF to this structure: every bit reaches the read data register ``u_regs.core_rdata_q[i]`` from its buffer, each buffer sits on the tie of the released value, the spare tie exists, and the three cells lie within 5 um.
+
+Spare cells
+-----------
+
+Release 1.1 carries 1,368 spare cells in 57 islands, 1.31% of the standard-cell area, so that a logic fix found after the masks are made can be made in metal alone, on both instances.
+The design plan (``doc/plan.rst``, Spare cells) gives the mix, the pitch and every island's place, and ``doc/spares.png`` shows them.
+
+Every island holds 18 gates (NAND2, NOR2 and INV twice; BUF, AND2, OR2, AOI21, OAI21, AOI22, OAI22, NAND3, NOR3, XOR2 and XNOR2 once), the four HB delay cells for hold on a new register path at FF, one scan flop, and its own tie-high and tie-low cells.
+Gate inputs are tied and outputs are open.
+Islands lie more densely near the drain, the allocator, the context table, the credit loops and the register port, and none lies in the link-RAM channel, where global routing is tightest.
+Islands 00 and 01, beside the register port's front end, carry the two ``clk_reg`` spare flops; every other spare flop is on ``clk_core``.
+
+Each spare flop is live in test: its clock comes from the nearest leaf of its own clock tree that no clock gate drives, its scan enable from the ``scan_en`` tree, and it sits in a scan chain between two flops of the same clock, with D tied low.
+
+To use spares in a metal-only change:
+
+1. Clear dont_touch on the spare cells and on their island's tie nets (``spare_NN_one``, ``spare_NN_zero``), because the database refuses to disconnect a pin of either.
+2. Move the gate inputs from the tie nets to the fix's nets, and connect the outputs.
+3. For a spare flop, connect D only. Its clock, scan enable and scan chain stay as they are, so the chains and the chain report (``e2_spares.chains`` of the ECO) stay valid.
+4. Route only the changed nets on M1 to M7 without moving a cell, time the whole layout at FF and SS in both modes, and pad any new register path that misses hold at FF with the island's HB cells.
+5. Check that the base layers are unchanged (sign-off's ``[frozen]`` table with ``keep = ["base_layers"]``).
+
 The DMA write engine's buffer
 -----------------------------
 

@@ -105,3 +105,14 @@ eco-cases: $(ECO_BASE) $(ECO_NETLIST) eco/flow/logic.tcl $(ECO_CASES)
 	    echo "case $$name: stage stopped as expected ($$expect)"; \
 	  else echo "case $$name: stage did not stop with '$$expect' (exit $$rc)"; fail=1; fi; \
 	done; exit $$fail
+
+# Picture of an ECO checkpoint, as the flow draws its own
+.PHONY: eco-picture
+$(ECO_PNR)/%.png: $(ECO_PNR)/%.odb flow/picture.tcl
+	@mkdir -p $(ECO_LOGS)
+	DEF=$(ECO_PNR)/$*.def PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_LOGS)/picture_$*.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/picture_$*.log; exit 1; }
+	@echo "picture: $@"
+
+eco-picture: $(ECO_PNR)/e4_hold.png
