@@ -211,3 +211,76 @@ Not accepted
      - The requirements name no per-domain reset. One ``rst_n`` with a synchroniser per domain stays, and the interface specification states what the reset does to each domain.
    * - A 1% share of the IR-drop budget
      - The requirements give this block 2% per rail, and the limit stays there. The block's power density is given in the integration notes.
+
+Findings of release 1.1
+-----------------------
+
+Release 1.1 adds a revision register and spare cells to the signed-off 1.0 layout by a functional ECO.
+The first row is the hand-off finding that called for it.
+Rows E1 to E5 are the faults found in the ECO plan before it was built, and rows E6 to E10 came up while it was built.
+The run record is ``runs/release-1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A functional fix found after the masks are made needs a new base-layer set for both NIC instances, because 1.0 holds no spare cells, and software cannot tell one revision of the block from another.
+     - high
+     - 1,368 spare cells in 57 islands and a ``REVISION`` register from a metal-programmable revision cell, added by ECO on the 1.0 layout without moving a 1.0 cell.
+     - ``regs`` run and unit test (``REVISION``), ``make revision-check``, floorplan check ``spares``, sign-off ``frozen`` (``release-1.1``)
+   * - E1
+     - A spare flop outside the scan chains, on a gated clock or with its scan enable tied fails the scan check's every-flop-in-a-chain item, and one stitched across the two clocks without a lockup latch corrupts shift.
+     - high
+     - Each spare flop takes its clock from the nearest ungated leaf of its own tree and SE from the ``scan_en`` tree, and is stitched between two flops of its own clock; the chain report is written again.
+     - floorplan check ``scan`` and ``spares`` with the cases ``check_floorplan_spare_flop_gated_clock`` and ``check_floorplan_spare_input_open``; ``scan-flush`` on the ECO's chain report
+   * - E2
+     - Synthesis folds a constant from a kept tie cell into the register read mux, so no gate input is left for a metal change to move.
+     - high
+     - The revision cell is a black box in synthesis, and its kit-cell netlist (tie, kept buffer and spare tie a bit) is added after it.
+     - ``make revision-check`` on the synthesised and final netlists, with five failing cases; ``make eco-eqcheck-case``
+   * - E3
+     - The added clock loads and the rerouted clock leaves, scan hops and neighbours take paths that the ECO did not touch below the hold floor, where 1.0 kept only 1.95 ps above it.
+     - high
+     - After the route the whole layout is timed at FF and SS in both modes, and every endpoint under 8 ps at FF is repaired.
+     - ECO stage ``e4_hold`` (0 endpoints under 8 ps after one round); sign-off ``slack`` (``release-1.1``)
+   * - E4
+     - The interface specification is edited in place, so a rebuild of 1.0 from the same checkout reads a register map that lists a register 1.0 lacks.
+     - low
+     - The ``REVISION`` row is marked new in 1.1, and the specification states that 1.0 reads 0 at address 0x03.
+     - 1.0 ``regs`` run and unit test (0x03 reads 0); 1.1 ``regs`` run and unit test (0x0000_0101)
+   * - E5
+     - A spare that shares a tie net with another gate, lies in the congested link-RAM channel or under a macro halo, or has a flop without a clock cannot be used by a metal-only change.
+     - medium
+     - Each island has its own ties, keeps out of the channel, the halos and the register files' pin edges, and its flop is clocked and stitched; the integration notes give the procedure.
+     - floorplan check ``spares``; ``make congestion-map`` on the spares stage (no overflow, same worst edge)
+   * - E6
+     - A structural comparison of the 1.0 and 1.1 netlists' register cones flagged 13,429 of 42,550 endpoints, because a second synthesis builds unchanged logic from other gates.
+     - medium
+     - The logic stage compares the cones by function, on 2,048 random patterns with each cell's Liberty function, and finds the 16 ``core_rdata_q`` bits; sign-off's equivalence check proves the result.
+     - logic stage on the 1.0 netlist against itself (0 endpoints); sign-off ``equiv`` and ``rtl`` (``release-1.1``)
+   * - E7
+     - The spares stage named each tie net as its tie cell, and sign-off's netlist reader refused the final netlist (a net and a cell of one name).
+     - medium
+     - The tie nets are ``spare_NN_one`` and ``spare_NN_zero``.
+     - sign-off ``structure`` and ``frozen`` (``release-1.1``)
+   * - E8
+     - An incremental global route of the touched nets left 7 gcell edges over the adjusted capacity, and three reroutes changed nothing.
+     - medium
+     - The route stage runs a plain global route, which routes only the nets without wires (the touched ones) and leaves none over capacity.
+     - ECO stage ``e3_route`` (overflow 0, 818 nets, no detailed-route violation)
+   * - E9
+     - The new read-mux cones load ``u_regs.enable_q``, so 1.0's worst setup path (``enable_q[42]`` to a free-list counter) fell from +109.7 to +99.5 ps on the flow's extraction.
+     - low
+     - The hold stage sizes and buffers only the copied cells, with every 1.0 cell held, until setup at SS is back above 105 ps.
+     - ECO stage ``e4_hold`` (+119.2 ps); sign-off ``slack`` (``release-1.1``)
+   * - E10
+     - The hold breakdown counted the spare delay cells, whose outputs are open, as hold-repair cells and failed, since they reach no endpoint.
+     - low
+     - Spare delay cells are left out while their outputs are open; a wired spare is classed like any repair cell.
+     - ``make hold-breakdown`` on the 1.1 layout; case ``hold_breakdown_eco_spare_wired``

@@ -240,8 +240,8 @@ Every island holds the same mix, in the flops' flavour (LVT):
      - ties for the island's inputs
 
 An island takes 2.654 um2, and its cells lie within 8 um of its centre.
-The 57 islands take 151.3 um2, which is 1.31% of the 11,553.9 um2 of standard cells in the 1.0 layout before fill (62,578 cells, taps aside).
-These figures come from the stage run on the 1.0 routed layout before fill.
+The 57 islands take 151.3 um2, which is 1.31% of the 11,558.9 um2 of standard cells that the stage finds (62,654 cells, taps aside: the 62,578 cells of 1.0 with the logic stage's changes).
+These figures come from the stage's report (``e2_spares`` in the release run ``release-1.1``).
 
 Places
 ^^^^^^

@@ -1,5 +1,264 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of the read response engine (``rre``) is commit ad6a4e7.
+It is the 1.0 layout with two additions made by a functional ECO on the routed 1.0 database: a read-only ``REVISION`` register at address 0x03, which reads 0x0000_0101, and 1,368 spare cells in 57 islands for a later metal-only fix.
+No 1.0 cell moved or changed size.
+The release run ``release-1.1`` rebuilt the 1.0 layout from a clean checkout with an empty build folder, applied the ECO, built the views, and ended with ``SIGNOFF PASS rre-1.1: 29 passed`` and all 18 steps passing (2 h 4 min 24 s at ``-j 6`` on 15 cores, of which sign-off 1 h 21 min 38 s).
+Its record is ``runs/release-1.1.rst``.
+
+Changes since 1.0
+^^^^^^^^^^^^^^^^^
+
+- ``REVISION`` (0x03): major 1 in bits [15:8], minor 1 in bits [7:0], from a revision cell of 16 kept buffers on tie cells, each with the opposite tie placed beside it (interface specification, Register map; integration notes, Revision).
+- Spare cells: 57 islands of 24 cells (18 gates, 4 HB delay cells, a scan flop and two ties), 151.3 um2 or 1.31% of the standard-cell area, placed in free sites and kept out of the link-RAM channel (design plan, Spare cells; ``doc/spares.png``).
+- The 57 spare flops are stitched into the 32 scan chains on their own clocks, which now hold 542 to 548 flops.
+- The read-data cones of ``u_regs.core_rdata_q[15:0]`` were rebuilt from the 1.1 netlist (150 cells out, 178 in), and 123 buffers repaired hold and setup after the ECO route.
+- Nothing changed at the ports, in the pin orders or in the outline.
+
+Rebuilding
+^^^^^^^^^^
+
+Check out commit ad6a4e7 or later, leave ``build/`` empty (or link it to an empty folder), and run ``make signoff``.
+It builds the 1.0 layout (final DEF MD5 df944dd4226f5274504b5c0e4e4b7912), applies ``eco/rre-1.1.patch`` to a copy of the sources, synthesises them, runs the ECO stages into ``build/eco/final/`` (final DEF MD5 8cd096c2c9cc1d5001e8c81df626b134 at 8 threads), writes the views into ``build/eco/views/``, signs off with ``signoff/rre_eco.toml`` and runs the project's checks on the 1.1 layout.
+``make handoff`` with the ECO's folders (as ``make signoff`` calls it) collects the views below into ``build/eco/handoff/``.
+
+Views
+^^^^^
+
+The sizes and SHA-256 sums are those of the release run's manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``rre.gds``
+     - 147,011,764
+     - ``9c9eb1d0a152264c7eed381ab83d5ccfae4ff324571de1ea9f4ca731d76080f3``
+   * - ``rre.lef``
+     - 199,055
+     - ``1a56e73308cf4ee10ebf9f3e79f611662d7e9559b43a264d3a09fcbc3f05602b``
+   * - ``rre_slow.lib``
+     - 3,200,192
+     - ``d142410f89779812e6202588d60ed964259607c6c6b6bea3ddd62e983428f4da``
+   * - ``rre_fast.lib``
+     - 3,266,972
+     - ``273ea6bcb3031cb3b4067e8600e9c901454a252dee2f5ef231f42bf2cc7ba62e``
+   * - ``rre.v``
+     - 8,951,035
+     - ``ec84ac1b6e4cbe7c762816625076c6e1c010dd099633960f9b6466dcbaf6a5b3``
+   * - ``rre_slow.spef``
+     - 94,237,176
+     - ``e62b4699d8f37f072912aa16ca6bc2f4b8671760e0c7736463beedca496f80f9``
+   * - ``rre_fast.spef``
+     - 94,237,320
+     - ``a8e984893ba9d0d888fbaa856b77613fe1cfb38d2385e5cb52d47007b3bd9677``
+   * - ``rre.sdc``
+     - 536,538
+     - ``a1466b035a26fbe447842fae9039a3d49e47e2c0fb1d12f5b2a03125e428d5b5``
+   * - ``rre_shift.sdc``
+     - 536,112
+     - ``652eeb3b89175a38690a1e24a2c8cbd5fb1ae8563949fb2ee3ce20e6108f1393``
+   * - ``north_ingress.txt``
+     - 7,245
+     - ``b8fc6769beba6dac035f82cdb08b53e84c5a0504b5ab658469717d30158f321e``
+   * - ``south_egress.txt``
+     - 7,018
+     - ``8602d01ddaed8b027a13a622ebcc009da27d0d160088cdce1b7fa9dc5c582a3d``
+
+Targets
+^^^^^^^
+
+Every figure comes from the release run ``release-1.1`` unless the row names another.
+The limits are the specification's, unchanged from 1.0, and the ECO's own goals stand in ``signoff/rre_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty
+     - 875 MHz, slack >= 0
+     - +121.6 ps (1.0: +109.7 ps)
+     - ``release-1.1`` slack
+   * - hold at FF (and SS), 10 ps uncertainty
+     - slack >= 0; the block keeps 6 ps for flat timing at the chip
+     - +8.0 ps at FF in ``func`` and ``shift`` (+19.4 ps at SS)
+     - ``release-1.1`` slack
+   * - flow's parasitics against sign-off's, worst 100 hold endpoints at FF
+     - within 1 ps
+     - 0.000 ps in ``func`` and ``shift``
+     - ``release-1.1`` correlation
+   * - shift mode at 100 MHz
+     - slack >= 0
+     - setup +4.46 ns at SS, hold +8.0 ps at FF
+     - ``release-1.1`` slack
+   * - slew, capacitance
+     - Liberty limits (0.32 ns at SS)
+     - met, 13 of 13 items
+     - ``release-1.1`` electrical
+   * - port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns)
+     - as the limits
+     - slack passes; sdc 21 of 21, constrained 19 of 19
+     - ``release-1.1`` slack, sdc, constrained
+   * - read latency, grant to first egress beat
+     - 4 cycles
+     - 4
+     - ``release-1.1`` bench (``latency``)
+   * - end-to-end latency, idle context
+     - <= 10 cycles
+     - 7
+     - ``release-1.1`` bench (``latency``)
+   * - sustained workload, cells a cycle in / out
+     - >= 0.94
+     - 0.999 / 0.985
+     - ``release-1.1`` bench (``workload``, D = 2, limits 10)
+   * - outline
+     - 4:1, die_area_um2 at most 67,185
+     - 518.400 x 129.600 um (4.000:1), die 67,184.64 um2, unchanged
+     - ``release-1.1`` goals (11 of 11), frozen ``outline``
+   * - pins and pin order
+     - unchanged from 1.0
+     - 0 changes
+     - ``release-1.1`` frozen ``pins``, ``pin_order``
+   * - 1.0 cells moved, resized
+     - 0 (the ECO's goals)
+     - 0 and 0
+     - ``release-1.1`` frozen, goals
+   * - cells added, removed, nets rerouted
+     - at most 3,128, 226 and 2,005 (the ECO's goals)
+     - 1,701, 150 and 1,232
+     - ``release-1.1`` frozen, goals
+   * - spare cells
+     - 1% to 2% of the standard-cell area
+     - 1,368 cells in 57 islands, 151.3 um2, 1.31%
+     - ``release-1.1`` floorplan check ``spares``
+   * - revision register
+     - reads 1.1 from a metal-programmable cell
+     - 0x0000_0101; 16 bits from kept buffers on ties, not folded (48 of 48 items)
+     - ``release-1.1`` bench (``regs``), revision check
+   * - global-route overflow
+     - 0
+     - 0 after the ECO route and after the hold round
+     - ECO stages ``e3_route`` and ``e4_hold`` of ``release-1.1``
+   * - signal layers
+     - M1 to M7, M8 and M9 power only
+     - met; router violations 0, DRC violations 0
+     - ``release-1.1`` floorplan check, routing, drc
+   * - static IR drop per rail
+     - <= 2%
+     - VDD 0.97%, VSS 1.01%; in the register-file cluster 0.84% and 0.87%
+     - ``release-1.1`` ir, IR-drop map
+   * - SLVT share of cells
+     - <= 32%
+     - 4.02% (2,579 of 64,145 logic cells)
+     - ``release-1.1`` SLVT share
+   * - scan chains, longest within 5% of shortest
+     - 32 chains
+     - 32 chains of 542 to 548 flops (1.1%), 6 lockup latches, 17,427 scan flops; flush passes
+     - ``release-1.1`` floorplan check, scan flush
+   * - port-register skew (design review R9)
+     - 57.1 ps from the mean
+     - sign-off: 16.8 ps at SS, 21.8 ps at TT, 23.8 ps at FF; own report: spread 29.6 ps at SS, 35.0 ps at FF
+     - ``release-1.1`` clocks, clock report
+   * - register clock-pin slew
+     - 60 ps (sign-off's ASAP7 figure, at typical)
+     - sign-off: 35.1 ps at TT; own report: clk_core 51.2 ps at SS, 31.4 ps at FF, clk_reg 42.7 ps at SS
+     - ``release-1.1`` clocks, clock report
+   * - withdrawn shape in the netlist
+     - none
+     - 0 of 918,724 instances (1.1 synthesised, stitched and final netlists)
+     - ``release-1.1`` withdrawn-shape check
+   * - instances
+     - about 50,000
+     - 50,377 synthesised cells (50,336 by sign-off's count); 64,145 cells, 9,060 taps and 24 macros after the ECO; utilisation 56.70%
+     - ``release-1.1`` size, utilisation
+   * - power at the workload (TT)
+     - (reported)
+     - 252.2 mW, of which memories 230.9 mW
+     - ``release-1.1`` power
+
+1.0 against 1.1
+^^^^^^^^^^^^^^^
+
+Both columns come from their release runs (``release-1.0``, ``release-1.1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - cells (placed, taps and macros aside)
+     - 62,578
+     - 64,145
+   * - spare cells, area
+     - none
+     - 1,368 in 57 islands, 151.3 um2 (1.31% of the standard-cell area)
+   * - standard-cell area
+     - 11,553.9 um2
+     - 11,718.4 um2
+   * - utilisation
+     - 56.44%
+     - 56.70%
+   * - setup at SS, ``func`` / ``shift``
+     - +109.7 ps / +4,461.0 ps
+     - +121.6 ps / +4,462.8 ps
+   * - hold at FF, ``func`` / ``shift``
+     - +7.95 ps / +7.95 ps
+     - +8.0 ps / +8.0 ps
+   * - hold at SS, ``func`` / ``shift``
+     - +23.6 ps / +23.6 ps
+     - +19.4 ps / +19.4 ps
+   * - power at the workload (TT)
+     - 252.1 mW
+     - 252.2 mW (clock tree 9.0, flops 7.0, logic 5.3, memories 230.9)
+   * - static IR drop, VDD / VSS
+     - 0.97% / 1.01%
+     - 0.97% / 1.01%
+   * - hold-repair cells
+     - 3,479
+     - 3,587
+   * - SLVT share
+     - 4.09%
+     - 4.02%
+   * - scan flops, chain lengths
+     - 17,370, 542 to 545
+     - 17,427, 542 to 548
+   * - wire length, vias
+     - 667,957 um, 700,493
+     - 673,411 um, 708,726
+   * - cells added, removed, moved, resized (sign-off ``frozen``)
+     - \-
+     - 1,701, 150, 0, 0
+   * - nets rerouted (sign-off ``frozen``)
+     - \-
+     - 1,232
+   * - wall time of the ECO (``make eco``: synthesis of the 1.1 sources and the five stages)
+     - \-
+     - 124 s
+   * - wall time of ``make signoff`` / sign-off alone
+     - 2 h 31 min 42 s / 1 h 55 min 45 s
+     - 2 h 4 min 24 s / 1 h 21 min 38 s
+
+Open items
+^^^^^^^^^^
+
+- The memories ship typical Liberty views only, so timing through them, their power and IR drop are estimates.
+- Mutant 101 (the reset of ``u_drain.wb_valid_q``) still survives; no stimulus that the interface specification allows shows it.
+- The flow's own ``shift`` sessions leave the flops behind test-enabled clock gates untimed (OpenSTA), and sign-off times ``shift`` in full.
+- The ECO's logic stage finds the changed registers by simulation on 2,048 random patterns, which is no proof; sign-off's ``equiv`` and ``rtl`` checks prove the 1.1 netlist against the 1.1 synthesis and RTL.
+- Flat timing with a chip was not run. The block leaves +8.0 ps of hold at FF for it.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the read response engine (``rre``) is commit 3c44df8.
 Its layout is ``flow-9``: the frozen RTL of commit 45200ce, 24 macros and 62,578 cells on a die of 518.400 x 129.600 um, closed at 875 MHz.
@@ -7,14 +266,15 @@ The release run ``release-1.0`` rebuilt it from a clean checkout of that commit 
 Its record is ``runs/release-1.0.rst``.
 
 Rebuilding
-----------
+^^^^^^^^^^
 
 Check out commit 3c44df8, leave ``build/`` empty (or link it to an empty folder), and run ``make signoff``.
+On a later commit, ``make signoff-1.0`` runs the same 16 steps on the 1.0 layout, which make still rebuilds exactly.
 The layout stages run on 8 threads, so the final DEF repeats exactly (MD5 df944dd4226f5274504b5c0e4e4b7912).
 ``make handoff`` then collects the views below into ``build/handoff/`` with their manifest.
 
 Views
------
+^^^^^
 
 The sizes and SHA-256 sums are those of the release run's manifest.
 
@@ -61,7 +321,7 @@ The sizes and SHA-256 sums are those of the release run's manifest.
 The integration notes (``doc/integration.rst``) describe each view and how to place, connect, time, power and test the two instances.
 
 Targets
--------
+^^^^^^^
 
 Every figure comes from the release run unless the row names another.
 
@@ -166,7 +426,7 @@ Every figure comes from the release run unless the row names another.
      - ``release-1.0`` power
 
 Open items
-----------
+^^^^^^^^^^
 
 - The memories ship typical Liberty views only. Timing through them carries a 10% derate at both corners, and their power and IR drop rest on the requirements' figures, so these are estimates.
 - One mutant survives the testbench: the reset of ``u_drain.wb_valid_q`` (mutant 101). No stimulus that the interface specification allows shows it (``runs/mutants-b2.rst``).
