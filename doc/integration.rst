@@ -4,7 +4,7 @@ Integration notes
 These notes are for you if you place ``rre`` in the NIC.
 The NIC has two ports and one instance of the block for each port, so the chip holds two copies of the same hardened layout.
 The behaviour at the ports is specified in the interface specification (``doc/interface.rst``), and the structure behind it in the design plan (``doc/plan.rst``).
-Figures below come from the final layout ``flow-9`` and its release run ``release-1.0`` (commit 3c44df8).
+Figures below come from release 1.1 and its release run ``release-1.1`` (commit ad6a4e7), the 1.0 layout ``flow-9`` with the ECO of 1.1; release 1.0 (commit 3c44df8, ``release-1.0``) differs only where a section says so.
 
 Instance
 --------
@@ -25,7 +25,7 @@ The register ``INFO`` reads back the context count.
    * - macros
      - 16 cell-store RAMs (256x128), 4 link RAMs (128x64), 4 free-list RAMs (64x64)
    * - cells
-     - 62,578 standard cells, 9,060 taps, 24 macros; utilisation 56.44%
+     - 64,145 standard cells (1,368 of them spares), 9,060 taps, 24 macros; utilisation 56.70%
    * - signal layers
      - M1 to M7
    * - supply
@@ -92,23 +92,23 @@ The tree is built inside the block, and the timing views carry its insertion del
    * - ``clk_core``
      - SS
      - 310.4 / 419.3 / 450.7 ps
-     - 417.3 ps (30.1 ps over 1,084 registers)
+     - 418.0 ps (29.6 ps over 1,084 registers)
    * - ``clk_core``
      - FF
-     - 196.5 / 254.9 / 278.4 ps
-     - 257.9 ps (34.3 ps)
+     - 196.5 / 255.0 / 279.4 ps
+     - 258.3 ps (35.0 ps)
    * - ``clk_reg``
      - SS
-     - 413.6 / 431.3 / 439.1 ps
-     - 432.1 ps (11.5 ps over 75 registers)
+     - 413.6 / 431.4 / 439.2 ps
+     - 432.2 ps (11.6 ps over 75 registers)
    * - ``clk_reg``
      - FF
-     - 250.7 / 259.8 / 262.7 ps
-     - 260.1 ps (6.5 ps)
+     - 250.7 / 259.8 / 262.8 ps
+     - 260.2 ps (6.6 ps)
 
 The port budgets count from the mean arrival at the block's port registers, so balance the neighbours' launch and capture registers to that mean.
 The block's timing assumes 35 ps of setup uncertainty and 10 ps of hold uncertainty on ``clk_core`` (300 ps and 10 ps on ``clk_reg``), and 5% on-chip variation on cells and wires at both corners.
-The clock-pin slew inside the block is at most 51.2 ps at SS and 29.7 ps at FF.
+The clock-pin slew inside the block is at most 51.2 ps at SS and 31.4 ps at FF.
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -201,9 +201,9 @@ Power
    * - Figure
      - Value
    * - total power at the sustained workload (TT)
-     - 252.1 mW
+     - 252.2 mW
    * - standard cells
-     - 21.2 mW (clock tree 9.0 mW, flops 7.0 mW, logic 5.3 mW)
+     - 21.3 mW (clock tree 9.0 mW, flops 7.0 mW, logic 5.3 mW)
    * - memories
      - 230.9 mW: 152 mW from the requirements' figures (16 x 8 mW and 8 x 3 mW), which sign-off adds to each macro, and 78.9 mW from the macros' typical Liberty views
    * - static IR drop, VDD
@@ -219,21 +219,21 @@ The drop in the chip's own grid and bumps, up to the block's M8 or M9 pins, come
 Hold margin
 -----------
 
-The worst hold slack inside the block at FF is +7.95 ps with 10 ps of hold uncertainty, in both modes, on sign-off's parasitics (``release-1.0``).
+The worst hold slack inside the block at FF is +8.0 ps with 10 ps of hold uncertainty, in both modes, on sign-off's parasitics (``release-1.1``; +7.95 ps in ``release-1.0``).
 Flat timing at the chip can read hold inside a block 4 to 6 ps worse than the block alone, and that margin is left for it.
 Time the block through its views, or flat with the block's SPEF, and expect the worst inner paths to come out between +2 and +4 ps.
 
 Scan
 ----
 
-The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 542 to 545 flops each, with 17,370 scan flops in all.
+The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 542 to 548 flops each, with 17,427 scan flops in all, the 57 spare flops among them (1.0: 542 to 545 flops, 17,370 scan flops).
 Six lockup latches sit where a chain passes from one clock to the other.
 The scan flops have an inverting output, so a chain inverts once per flop.
 In the ``shift`` mode drive both clocks in phase at 100 MHz, hold ``scan_en`` at 1 and ``rst_n`` at 1; the ``shift`` SDC in the views sets exactly that, with 5 ns in and out budgets on ``scan_in`` and ``scan_out``.
 The memories are held disabled while ``scan_en`` is 1.
 
 Note that OpenSTA passes no rising edge through a clock gate whose test enable is held at 1.
-If you time the ``shift`` mode with it on the netlist and SPEF, the 14,988 flops behind the block's 2,357 clock gates go untimed (``make shift-clocks``), and only the 2,406 flops on the ungated tree are checked.
+If you time the ``shift`` mode with it on the netlist and SPEF, the 14,988 flops behind the block's 2,357 clock gates go untimed (``make shift-clocks``), and only the 2,406 flops on the ungated tree are checked (counted on the 1.0 layout; the 57 spare flops of 1.1 also hang on the ungated tree).
 Time the scan paths behind the gates in ``func``, where the timer checks those flops' scan inputs too, as the block's own flow does.
 ``make scan-flush`` shifts a pattern through every chain of the final netlist.
 
