@@ -1,12 +1,4 @@
 # Release 1.1: functional ECO on the routed 1.0 layout
-#
-#   make eco-src     the 1.0 sources patched for 1.1, in $(ECO_BUILD)/src
-#   make eco-synth   the patched sources synthesised (tools/eco.mk)
-#   make eco         the ECO stages on build/pnr/11_final.odb, to $(ECO_FINAL)
-#
-# The 1.0 sources and flow stay as they are; each ECO stage reads the previous
-# checkpoint and writes its own under $(ECO_PNR), redone when the checksum of
-# its inputs changes.
 
 ECO_BUILD ?= $(BUILD)/eco
 ECO_PNR ?= $(ECO_BUILD)/pnr

@@ -1,6 +1,6 @@
-# Fault: a spare delay cell wired to an endpoint's net, as a later fix
-# would, while its name still marks it as a spare; it must be classed, and
-# a spare whose output feeds only an open net cannot be
+# Fault: one spare delay cell's output put on a new net that reaches
+# nothing. A spare with a connected output is classed like any repair cell,
+# so this one cannot be
 # Expect: repair cells cannot be classed
 set chosen ""
 foreach inst [$block getInsts] {
