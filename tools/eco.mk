@@ -91,3 +91,31 @@ eco-eqcheck-case: $(ECO_NETLIST)
 	  if [ $$status -ne 0 ] && grep -q 'Found difference for PO: reg_rdata\[8\]' $(ECO_BUILD)/eqcheck-case/eqcheck.log; then \
 	    echo "eco-eqcheck-case: failed as expected"; \
 	  else echo "eco-eqcheck-case: the check did not fail on $(ECO_EQCHECK_CASE) (exit $$status)"; exit 1; fi
+
+# Hand mutants of the revision register: each case edits one file of the
+# patched sources, and the regs run of the bench must end without BENCH PASS
+# and name register 03.
+# Sign-off's mutant check draws none there in the 1.1 runs
+REVISION_MUTANTS := $(wildcard tests/cases/revision_mutant_*.sed)
+REVISION_MUTANT_DIR := $(ECO_BUILD)/revision-mutants
+REVISION_BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv \
+  rtl/*.sv tb/rre_model.sv tb/rre_transport.sv tb/rre_dma.sv tb/rre_reg_driver.sv tb/rre_tb.sv
+
+.PHONY: revision-mutants
+revision-mutants: $(ECO_SRC)/.patched $(REVISION_MUTANTS)
+	@dir=$(REVISION_MUTANT_DIR)/none; rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$dir/; \
+	  (cd $$dir && ls $(REVISION_BENCH_FILES) > files.f && \
+	    timeout 900 poppy sim --threads 4 --top rre_tb --timescale 1ns/1ps -f files.f +test=regs +seed=8) > $$dir/regs.log 2>&1; \
+	  if tail -n 1 $$dir/regs.log | grep -qx 'BENCH PASS'; then echo "no mutant: regs run passes"; \
+	  else echo "no mutant: regs run did not pass, log $$dir/regs.log"; exit 1; fi
+	@fail=0; for c in $(REVISION_MUTANTS); do \
+	  name=$$(basename $$c .sed); file=$$(sed -n 's/^# File: //p' $$c); dir=$(REVISION_MUTANT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$dir/; \
+	  sed -i -f $$c $$dir/$$file; \
+	  if cmp -s $$dir/$$file $(ECO_SRC)/$$file; then echo "case $$name: $$c changed nothing"; fail=1; continue; fi; \
+	  (cd $$dir && ls $(REVISION_BENCH_FILES) > files.f && \
+	    timeout 900 poppy sim --threads 4 --top rre_tb --timescale 1ns/1ps -f files.f +test=regs +seed=8) > $$dir/regs.log 2>&1; rc=$$?; \
+	  if ! tail -n 1 $$dir/regs.log | grep -qx 'BENCH PASS' && grep -q 'register 03' $$dir/regs.log; then \
+	    echo "case $$name: regs run failed as expected ($$(grep -m1 'register 03' $$dir/regs.log | cut -c1-120))"; \
+	  else echo "case $$name: regs run did not fail on register 03 (exit $$rc), log $$dir/regs.log"; fail=1; fi; \
+	done; exit $$fail
