@@ -259,7 +259,7 @@ unit:
 	tests/unit/run.sh $(BUILD)/unit
 
 # CI: every step runs; .ci/run counts the steps that pass and fail
-CI_STEPS := function eco-function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases
+CI_STEPS := function eco-function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases eco-unit revision-check-cases revision-mutants
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
