@@ -233,7 +233,7 @@ The run record is ``runs/release-1.1.rst``.
      - A functional fix found after the masks are made needs a new base-layer set for both NIC instances, because 1.0 holds no spare cells, and software cannot tell one revision of the block from another.
      - high
      - 1,368 spare cells in 57 islands and a ``REVISION`` register from a metal-programmable revision cell, added by ECO on the 1.0 layout without moving a 1.0 cell.
-     - ``regs`` run and unit test (``REVISION``), ``make revision-check``, floorplan check ``spares``, sign-off ``frozen`` (``release-1.1``)
+     - ``regs`` run and unit test (``REVISION``), ``make revision-mutants`` (five hand mutants, since sign-off's draw has none there), ``make revision-check``, floorplan check ``spares``, sign-off ``frozen`` (``release-1.1``)
    * - E1
      - A spare flop outside the scan chains, on a gated clock or with its scan enable tied fails the scan check's every-flop-in-a-chain item, and one stitched across the two clocks without a lockup latch corrupts shift.
      - high

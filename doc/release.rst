@@ -14,6 +14,7 @@ Changes since 1.0
 ^^^^^^^^^^^^^^^^^
 
 - ``REVISION`` (0x03): major 1 in bits [15:8], minor 1 in bits [7:0], from a revision cell of 16 kept buffers on tie cells, each with the opposite tie placed beside it (interface specification, Register map; integration notes, Revision).
+  The ``regs`` run reads it against the specification, and ``make revision-mutants`` shows that run failing on five hand mutants of the register, since sign-off's mutant draw has none there.
 - Spare cells: 57 islands of 24 cells (18 gates, 4 HB delay cells, a scan flop and two ties), 151.3 um2 or 1.31% of the standard-cell area, placed in free sites and kept out of the link-RAM channel (design plan, Spare cells; ``doc/spares.png``).
 - The 57 spare flops are stitched into the 32 scan chains on their own clocks, which now hold 542 to 548 flops.
 - The read-data cones of ``u_regs.core_rdata_q[15:0]`` were rebuilt from the 1.1 netlist (150 cells out, 178 in), and 123 buffers repaired hold and setup after the ECO route.

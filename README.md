@@ -33,7 +33,7 @@ Closed:
 - Specification of the ports and registers ([doc/interface.rst](doc/interface.rst), `REVISION` marked new in 1.1), design plan with the spare cells ([doc/plan.rst](doc/plan.rst)), design review table with the 1.1 findings ([doc/design_review.rst](doc/design_review.rst)), integration notes for the NIC's two instances, the revision register and metal-only changes ([doc/integration.rst](doc/integration.rst)).
 - Model checking of the ordering rules ([doc/model.rst](doc/model.rst)); three faults found in the ingress rules and fixed.
 - Testbench from the specification, twelve runs, with bench, coverage and mutant checks passing in CI for 1.0 and the bench for 1.1 ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
-- CI: `.ci/run` on a clean clone of bf94c08 with an empty HOME: 10 steps passed, 0 failed, 9 min 27 s.
+- CI: `.ci/run` on a clean clone of 4ab562e with an empty HOME: 13 steps passed, 0 failed, 9 min 40 s (the 1.0 function checks and flow through placement, and the 1.1 sources' bench, unit tests, revision-check cases and revision mutants).
 
 Open:
 - One mutant survives the bench (the reset of one write-back register, 101); no stimulus that the specification allows shows it ([runs/mutants-b2.rst](runs/mutants-b2.rst)).
@@ -87,7 +87,7 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make signoff` | the release run of 1.1: every 1.0 stage to GDS, the ECO (`make eco`), the 1.1 views, `signoff run signoff/rre_eco.toml -j 6` whole into `build/eco/signoff-release/`, then the project's own checks on the 1.1 layout (floorplan and scan, scan-order cases, scan flush, four-state check on the 1.1 sources, SLVT share, withdrawn shape, utilisation, clock report, hold-repair breakdown, views and their cases, hand-off, IR-drop map, extraction correlation, revision check); one line a step, a summary in `build/eco/signoff-run/summary.txt`, and a failure when any step fails. `SIGNOFF_RECORD=1` adds `--record`; 2 h 4 min on 15 cores (`release-1.1`) |
 | `make signoff-1.0` | the release run of 1.0 as `release-1.0` ran it: every stage, `signoff/rre.toml` into `build/signoff-release/` and the 16 project steps on `build/final/` |
 | `make eco-src eco-synth eco` | the 1.1 sources (`eco/rre-1.1.patch` on a copy in `build/eco/src/`), their synthesis with the revision cell kept as a box, and the ECO stages on `build/pnr/11_final.odb`: changed cones and revision cell, spares, route, whole-layout hold round, fill and final files in `build/eco/final/` |
-| `make eco-unit eco-xcheck eco-eqcheck eco-eqcheck-case eco-cases revision-check revision-check-cases eco-function` | the unit tests, four-state check and equivalence of the 1.1 sources, the ECO logic stage on its wrong edit, the revision check and its cases, and sign-off's lock, design and bench checks on 1.1 |
+| `make eco-unit eco-xcheck eco-eqcheck eco-eqcheck-case eco-cases revision-check revision-check-cases revision-mutants eco-function` | the unit tests, four-state check and equivalence of the 1.1 sources, the ECO logic stage on its wrong edit, the revision check and its cases, five hand mutants of the revision register against the regs run, and sign-off's lock, design and bench checks on 1.1 |
 | `make spares-picture eco-picture` | pictures of the spare islands and of the 1.1 layout before fill |
 | `make handoff` | the views, GDS and pin orders in `build/handoff/` with a manifest of names, sizes and SHA-256 sums |
 | `make` | synthesis, floorplan, power grid, pins, scan swap, placement, scan stitching, detailed placement, picture, floorplan check |
