@@ -271,6 +271,7 @@ Rebuilding
 
 Check out commit 3c44df8, leave ``build/`` empty (or link it to an empty folder), and run ``make signoff``.
 On a later commit, ``make signoff-1.0`` runs the same 16 steps on the 1.0 layout, which make still rebuilds exactly.
+Its run ``check-1.0`` on a clean checkout of f2081d2 (after 1.1) rebuilt the same final DEF and ended with ``SIGNOFF PASS rre: 29 passed`` and all 16 steps passing in 1 h 46 min 55 s; the record check, which ``release-1.0`` wrote rather than compared, passed against its rows.
 The layout stages run on 8 threads, so the final DEF repeats exactly (MD5 df944dd4226f5274504b5c0e4e4b7912).
 ``make handoff`` then collects the views below into ``build/handoff/`` with their manifest.
 

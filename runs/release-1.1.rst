@@ -204,5 +204,6 @@ Power, IR drop and goals
 Not checked
 -----------
 
-The whole 1.0 release run (``make signoff-1.0``) was not repeated on this commit; its layout rebuilt byte for byte, and CI runs its function checks.
+The 1.0 release run was repeated after this one as ``check-1.0``: ``make signoff-1.0`` on a clean checkout of f2081d2, which holds this commit and the records and notes written after it.
+It rebuilt the 1.0 final DEF byte for byte and ended with ``SIGNOFF PASS rre: 29 passed`` (the record check compared with the 1.0 rows) and all 16 steps passing, in 1 h 46 min 55 s (sign-off 1 h 20 min 45 s), with a CI run beside it from 23:48 to 23:58.
 Flat timing with a chip was not run.

@@ -45,3 +45,4 @@ signoff-16,ad6a4e7 (ECO layout of the main build),"sign-off --only drc,lvs,routi
 release-1.1,ad6a4e7,"make signoff from a clean checkout: 1.0 GDS, ECO, views, whole sign-off of 1.1 (SIGNOFF PASS, 29 checks), 18 of 18 steps",+121.6 (sign-off),0,+8.0 (sign-off),0 (ECO route and hold round),0,"cells 64,145, utilisation 56.70%, spares 1,368 (151.3 um2), power 252.2 mW",release-1.1.rst
 ci-bf94c08,bf94c08,".ci/run on a clean clone with an empty HOME: 10 of 10 steps, 9 min 27 s",,,,,,,
 ci-4ab562e,4ab562e,".ci/run on a clean clone with an empty HOME: 13 of 13 steps, 9 min 40 s",,,,,,,
+check-1.0,f2081d2,"make signoff-1.0 from a clean checkout: 1.0 GDS, views, whole sign-off of 1.0 (SIGNOFF PASS, 29 checks), 16 of 16 steps",+109.7 (sign-off),0,+7.95 (sign-off),0 (global route),0,"final DEF equal to release-1.0 (df944dd)",release-1.1.rst

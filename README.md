@@ -19,7 +19,7 @@ Its views, targets, changes and open items are in [doc/release.rst](doc/release.
 The pending list is empty.
 
 Release 1.0 is commit 3c44df8 (layout `flow-9`), signed off by its release run `release-1.0` ([runs/release-1.0.rst](runs/release-1.0.rst)): `SIGNOFF PASS rre: 28 passed` and all 16 steps in 2 h 31 min 42 s.
-`make signoff-1.0` runs that release run again on the current checkout: every 1.0 stage, `signoff/rre.toml` and the same 16 steps; the 1.0 database rebuilds exactly, but that whole run was not repeated on this commit.
+`make signoff-1.0` runs that release run again on a later checkout: every 1.0 stage, `signoff/rre.toml` and the same 16 steps. Its run `check-1.0` on a clean checkout of f2081d2 rebuilt the 1.0 layout byte for byte (final DEF MD5 df944dd4226f5274504b5c0e4e4b7912) and ended with `SIGNOFF PASS rre: 29 passed` (the record check among them, against the 1.0 rows of `runs/signoff.csv`) and all 16 steps passing, in 1 h 46 min 55 s.
 
 Closed:
 - Revision register and spare cells by functional ECO (`release-1.1`): 150 cells of the 1.0 read-data cones replaced by 178, the revision cell's 48 cells, 1,368 spares (151.3 um2, 1.31% of the standard-cell area) and 123 repair buffers; sign-off's `[frozen]` table passes with 1,701 cells added, 150 removed, 0 moved, 0 resized and 1,232 nets rerouted, all within its goals.
