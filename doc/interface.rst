@@ -239,6 +239,7 @@ Reset
 
 ``rst_n`` is active low and asynchronous to both clocks.
 Each clock domain samples ``rst_n`` through a chain of two plain flops and resets its control registers synchronously from the chain's output.
+In ``clk_core`` one more flop follows the chain and resets the domain's logic, and ``in_ready`` is held low while the chain or that flop is in reset (changed in 1.2).
 Datapath registers carry no reset.
 
 Timing of a reset in one domain
@@ -246,8 +247,9 @@ Timing of a reset in one domain
 
 Let L be the first edge of the domain's clock that samples ``rst_n`` low, and H the first later edge that samples it high.
 
-* The domain's control registers take their reset values on every edge from L+2 to H+1.
-* The domain works normally from edge H+2.
+* In ``clk_reg``, the control registers take their reset values on every edge from L+2 to H+1, and the domain works normally from edge H+2.
+* In ``clk_core``, the control registers take their reset values on every edge from L+3 to H+2, and the domain works normally from edge H+3.
+  Changed in 1.2: in 1.0 and 1.1 ``clk_core`` resets on edges L+2 to H+1 and works normally from edge H+2, as ``clk_reg`` does.
 * A domain whose clock samples ``rst_n`` low on no edge is not reset.
 
 What a reset of ``clk_core`` does
@@ -255,10 +257,13 @@ What a reset of ``clk_core`` does
 
 * Every register of the register map returns to its reset value: every context is disabled, both credit limits are 16, every counter is 0.
 * The store is emptied: every cell is free, ``FREE_CELLS`` reads 1,024, every context's chain, PSN state and totals are cleared.
-* Beats taken on edges before L+2 and not yet sent are lost. No completion is sent for them.
-* ``in_ready`` is 0 after every edge from L+2 to H+1, so no beat transfers on edges L+3 to H+2.
-* ``eg_valid`` is 0 after every edge from L+2 to H+1. A beat loaded on edge L or L+1 is still sent; the DMA write engine resets its buffers with this block and may discard it.
-* Both outstanding-credit counters are 0. The credit input registers are cleared on edges L+2 to H+1, so a credit return sampled on those edges is ignored and is not counted as stray. A return sampled on edge H+2 or later is counted normally.
+* A beat transferred on edge L+2 or earlier and not yet sent is lost. No completion is sent for it.
+* ``in_ready`` is 0 after every edge from L+2 to H+2, so no beat transfers on edges L+3 to H+3, and none transfers on an edge on which the logic behind ``in_ready`` is in reset.
+  Changed in 1.2: in 1.0 and 1.1 ``in_ready`` is 0 after edges L+2 to H+1, while ingress is in reset from edge L+2, so a beat can transfer on edge L+2 into logic that is in reset.
+* ``eg_valid`` is 0 after every edge from L+3 to H+2. A beat loaded on edges L to L+2 is still sent; the DMA write engine resets its buffers with this block and may discard it.
+  Changed in 1.2: in 1.0 and 1.1 these edges are L+2 to H+1, and a beat loaded on edge L or L+1 is still sent.
+* Both outstanding-credit counters are 0. The credit input registers are cleared on edges L+3 to H+2, so a credit return sampled on those edges is ignored and is not counted as stray. A return sampled on edge H+3 or later is counted normally.
+  Changed in 1.2: in 1.0 and 1.1 the registers are cleared on edges L+2 to H+1, and a return is counted from edge H+2.
 * A register access that is in flight is handled as the register port section states.
 
 What a reset of ``clk_reg`` does
@@ -272,6 +277,7 @@ Both domains and a short pulse
 
 The system must hold ``rst_n`` low for at least three periods of ``clk_reg`` (30 ns) to reset the whole block.
 A shorter pulse may be sampled by one clock only, and then only that domain resets, with the outcome given above for that domain.
+A pulse that ``clk_core`` samples on one edge only still resets the whole ``clk_core`` domain, so every counter reads 0 afterwards and no payload beat or completion is sent for the traffic before it.
 A reset of ``clk_reg`` alone leaves the traffic on ingress and egress undisturbed.
 A reset of ``clk_core`` alone leaves the register port's requester waiting at most for one access, which is then carried out as the register port section states.
 
@@ -381,7 +387,7 @@ Stalls
 * ``clk_core`` is in reset.
 
 A beat waits on an edge when one of the first three reasons holds for it on that edge.
-``in_ready`` is 1 after every edge on which no beat waits, outside the reset's edges L+2 to H+1.
+``in_ready`` is 1 after every edge on which no beat waits, outside the reset's edges L+2 to H+2 (H+1 in 1.0 and 1.1).
 So ``in_ready`` is 1 again after the edge that stores or drops the waiting beat, and the next beat can transfer on the edge after it.
 When a fresh context's aborted completion is the last of its conditions to hold, its first beat no longer waits on the edge after the one that loads that completion into the ``eg_*`` registers.
 
@@ -390,7 +396,7 @@ Egress
 
 Each beat is a payload beat (``eg_vc`` = 0) or a completion beat (``eg_vc`` = 1).
 There is no ready: a beat leaves in the cycle in which ``eg_valid`` is high.
-While ``eg_valid`` is 0, ``eg_vc``, ``eg_data``, ``eg_ctx``, ``eg_bytes`` and ``eg_last`` are 0, from the third edge after the reset's edge L on.
+While ``eg_valid`` is 0, ``eg_vc``, ``eg_data``, ``eg_ctx``, ``eg_bytes`` and ``eg_last`` are 0, from the fourth edge after the reset's edge L on (the third in 1.0 and 1.1).
 
 Payload beat
 ^^^^^^^^^^^^
@@ -460,7 +466,10 @@ Each virtual channel has an outstanding-credit counter (8 bits, reset 0) and a l
 * Each cycle that ``eg_crd_pl`` or ``eg_crd_cpl`` is high returns one credit of that class. The inputs are registered first.
 * A return sampled while the counter is 0 is counted in ``STRAY_CRD_PL`` or ``STRAY_CRD_CPL`` and ignored. The counter never goes below 0.
 * A limit write takes effect for the next grant. Lowering a limit below outstanding_c reclaims nothing: the class waits until returns bring the count under the new limit.
-* A limit of 0 stops the class.
+* A limit of 0 stops the class, and only that class.
+  While ``PL_CREDIT_LIMIT`` is 0, the drain passes over contexts that hold cells, so another context's aborted completion is still sent.
+  At a limit of 1 or more the drain keeps a context that holds cells until it is granted, so an aborted completion can wait behind it for the next payload credit.
+  Changed in 1.2: in 1.0 and 1.1 the drain keeps such a context at a limit of 0 too. An aborted completion behind it is then never sent, and when its context is enabled again, that context's first beat waits at the head of ingress and stops ingress for every context.
 
 The DMA write engine must return exactly one credit for each beat it has taken from its buffer, and never more than it was sent.
 Its buffer for class c must hold at least limit_c beats.
@@ -517,11 +526,16 @@ Reset and the handshake
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 * While ``clk_reg``'s domain is in reset, ``reg_ack`` is low and no access is taken.
-* While ``clk_core``'s domain is in reset, no access is carried out and ``reg_ack`` does not rise.
+* While ``clk_core``'s domain is in reset, no access is carried out. ``reg_ack`` does not rise then, except for a write that ``clk_core`` carried out just before the reset (see below).
 * ``reg_req`` that is still high, or is raised, after the reset ends is a new access. It is carried out and acknowledged normally. This holds when ``reg_req`` rises on the first edge of ``clk_reg`` after ``rst_n`` rises.
 * A requester that holds ``reg_req`` through a reset therefore sees its access carried out after the reset, even if the block had carried it out and acknowledged it before. A write is then applied twice, and the second one stands.
 * An access whose ``reg_req`` fell before the reset is not repeated. If both domains reset, its effect is lost with the other registers.
 * After a reset of ``clk_core`` alone, an access whose ``reg_req`` is still high is carried out in ``clk_core`` after that reset, even if it had been carried out before, and is acknowledged once. An access already completed at the port may be carried out a second time after that reset.
+* A write that ``clk_core`` carried out just before a reset of ``clk_core`` alone can be acknowledged from levels that the register port sampled before the reset, so ``reg_ack`` can rise after the register has been cleared.
+  The block then carries the write out once more when ``clk_core`` is up, with no second acknowledge.
+  It starts no other access before that, and the next access keeps its own address and data.
+  A write whose handshake had ended (``reg_req`` and ``reg_ack`` both low) before the reset is not repeated, so its register reads the reset value.
+  Changed in 1.2: in 1.0 and 1.1 such a write is lost. ``reg_ack`` rises and then falls while ``reg_req`` is still high, you drop ``reg_req``, and the register reads its reset value.
 * After a reset of ``clk_reg`` alone, an access whose ``reg_req`` is still high is carried out again and acknowledged once, with the read data of the new access.
 * The port never waits for a ``reg_req`` fall that the requester has no reason to make: a reset in any phase of the handshake leaves the port able to complete the next access.
 
@@ -563,7 +577,7 @@ Enable bits of contexts ``N_CTX`` and above read 0 and ignore writes.
    * - 0x03
      - ``REVISION``
      - RO
-     - 0x0101
+     - 0x0102
      - [15:0]
      - revision of the block, major in [15:8] and minor in [7:0]; new in 1.1
    * - 0x04
@@ -657,7 +671,7 @@ Enable bits of contexts ``N_CTX`` and above read 0 and ignore writes.
      - [15:0]
      - completion credit returns with none outstanding; saturates at 0xFFFF
 
-``REVISION`` reads 0x0000_0101 (major 1, minor 1) in release 1.1.
+``REVISION`` reads 0x0000_0102 (major 1, minor 2) in release 1.2, and 0x0000_0101 in release 1.1.
 In release 1.0, address 0x03 is unmapped and reads 0.
 The value is set in metal, so a metal-only revision of the layout can change it.
 
