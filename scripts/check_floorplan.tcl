@@ -741,6 +741,23 @@ proc clock_gated {net} {
 set spare_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set spare_spread_um 12.0
 set clk_reg_reach_um 30.0
+
+# Spares that a metal-only ECO has put to use (release 1.2), one name a line
+# in the files that SPARES_USED lists. They keep their island and place, and
+# a used flop its clock, but their inputs, outputs and dont_touch are the
+# ECO's. A listed name that is no spare fails the item.
+set spares_used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  foreach file $::env(SPARES_USED) {
+    set fh [open $file]
+    foreach line [split [read $fh] \n] {
+      if {[llength $line]} {
+        dict set spares_used [lindex $line 0] 1
+      }
+    }
+    close $fh
+  }
+}
 item spares {
   set bad {}
   set islands [dict create]
@@ -769,6 +786,11 @@ item spares {
     if {[string match u_regs.* [$c getName]] && [string match SDF* [[$c getMaster] getName]]
         && [source_port [[$c findITerm CLK] getNet]] eq "clk_reg"} {
       lappend front [[$c getBBox] xMin] [[$c getBBox] yMin]
+    }
+  }
+  foreach name [dict keys $spares_used] {
+    if {![regexp {^spare_\d+_} $name] || [[ord::get_db_block] findInst $name] eq "NULL"} {
+      lappend bad "$name is listed as a used spare but is none"
     }
   }
   dict for {island members} $islands {
@@ -810,9 +832,10 @@ item spares {
       if {$x > $channel_lx && $x < $channel_ux} {
         lappend bad "$name in the link-RAM channel"
       }
+      set used [dict exists $spares_used $name]
       if {[string match SDF* $master]} {
         set d [[$c findITerm D] getNet]
-        if {$d eq "NULL" || ![dict exists $ties $d]} {
+        if {!$used && ($d eq "NULL" || ![dict exists $ties $d])} {
           lappend bad "$name: D not on a tie of its island"
         }
         set clock [[$c findITerm CLK] getNet]
@@ -833,6 +856,9 @@ item spares {
             lappend bad "$name: clk_reg spare farther than $clk_reg_reach_um um from the register port's clk_reg flops"
           }
         }
+        continue
+      }
+      if {$used} {
         continue
       }
       if {![$c isDoNotTouch]} {
@@ -858,8 +884,8 @@ item spares {
   if {[dict size $islands] == 0} {
     pass spares "no spare cells"
   } elseif {[llength $bad] == 0} {
-    pass spares [format "%d islands, %d cells, %.1f um2 (%.2f%% of the other standard cells), tied, kept, none in the link-RAM channel" \
-      [dict size $islands] [llength [concat {*}[dict values $islands]]] $spare_area [expr {100.0 * $spare_area / $other_area}]]
+    pass spares [format "%d islands, %d cells, %.1f um2 (%.2f%% of the other standard cells), %d in use, the rest tied and kept, none in the link-RAM channel" \
+      [dict size $islands] [llength [concat {*}[dict values $islands]]] $spare_area [expr {100.0 * $spare_area / $other_area}] [dict size $spares_used]]
   } else {
     fail spares "[llength $bad] faults, first [lrange $bad 0 4]"
   }
