@@ -208,6 +208,11 @@ include mk/signoff.mk
 include mk/eco.mk
 include tools/eco.mk
 include mk/spares.mk
+include mk/eco12.mk
+include tools/eco12.mk
+include mk/eco12_checks.mk
+include tools/errata.mk
+include tools/fix12.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -259,7 +264,8 @@ unit:
 	tests/unit/run.sh $(BUILD)/unit
 
 # CI: every step runs; .ci/run counts the steps that pass and fail
-CI_STEPS := function eco-function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases eco-unit revision-check-cases revision-mutants
+CI_STEPS := function eco-function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases eco-unit revision-check-cases revision-mutants \
+  eco12-function eco12-unit eco12-unit-misses eco12-xcheck errata fix12-mutants
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

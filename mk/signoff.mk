@@ -22,7 +22,18 @@ ECO_CHECK_VARS = FINAL_DIR=$(ECO_FINAL) FINAL_ODB=$(ECO_FINAL_ODB) REPORTS=$(ECO
   CORRELATION_FLOW_DEF=$(ECO_PNR)/e4_hold.def CORRELATION_FLOW_SPEF=$(ECO_PNR)/e4_hold.spef \
   CORRELATION_OUT=$(ECO_BUILD)/correlation HANDOFF_DIR=$(ECO_BUILD)/handoff
 
-.PHONY: signoff signoff-1.0 check-final withdrawn-final utilisation-final handoff
+# Release 1.2: the metal-only ECO layout, with its views, reports and sign-off beside it
+ECO12_SIGNOFF_OUT ?= $(ECO12_BUILD)/signoff-release
+ECO12_SIGNOFF_RUN_DIR ?= $(ECO12_BUILD)/signoff-run
+ECO12_FINAL_ODB ?= $(ECO12_PNR)/m4_final.odb
+ECO12_CHECK_VARS = FINAL_DIR=$(ECO12_FINAL) FINAL_ODB=$(ECO12_FINAL_ODB) REPORTS=$(ECO12_REPORTS) LOGS=$(ECO12_LOGS) \
+  VIEWS_IN=$(ECO12_FINAL_ODB) VIEWS_DIR=$(ECO12_BUILD)/views VIEWS_SCRATCH=$(ECO12_BUILD)/views-check \
+  WITHDRAWN_SYNTH=$(ECO12_NETLIST) SCAN_ORDER_CASE_DIR=$(ECO12_BUILD)/scan-order-cases HOLD_OUT=$(ECO12_BUILD)/hold \
+  CORRELATION_FLOW_DEF=$(ECO12_PNR)/m3_hold.def CORRELATION_FLOW_SPEF=$(ECO12_PNR)/m3_hold.spef \
+  CORRELATION_OUT=$(ECO12_BUILD)/correlation HANDOFF_DIR=$(ECO12_BUILD)/handoff \
+  SPARES_USED=$(ECO12_REPORTS)/spares_used.txt
+
+.PHONY: signoff signoff-1.0 signoff-1.1 check-final withdrawn-final utilisation-final handoff
 
 # The driver gets make as MAKE_COMMAND, not MAKE: a line that names MAKE runs
 # under make -n too, which would start the whole sign-off
@@ -31,8 +42,17 @@ signoff_run = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) SIGNOFF="$(SIGNOFF)" \
   SIGNOFF_RUN_STEPS="$(SIGNOFF_RUN_STEPS)" SIGNOFF_RUN_DRY=$(SIGNOFF_RUN_DRY) \
   MAKE="$(MAKE_COMMAND)" scripts/signoff_run.sh
 
-# Release 1.1: the 1.0 layout, the ECO on it, and the checks on the ECO layout
+# Release 1.2: the 1.0 layout, the 1.1 and 1.2 ECOs on it, and the checks on the 1.2 layout
 signoff:
+	SIGNOFF_RELEASE=1.2 SIGNOFF_CONFIG=signoff/rre_eco12.toml \
+	  SIGNOFF_FINAL_DIR=$(ECO12_FINAL) SIGNOFF_FINAL_NETLIST=$(ECO12_FINAL)/rre.v \
+	  SIGNOFF_SCAN_NETLIST=$(ECO12_PNR)/m4_final.v SIGNOFF_SCAN_CHAINS=$(ECO_PNR)/e2_spares.chains \
+	  SIGNOFF_SCAN_BUILD=$(ECO12_BUILD)/scan_flush \
+	  SIGNOFF_RELEASE_OUT=$(ECO12_SIGNOFF_OUT) SIGNOFF_RUN_DIR=$(ECO12_SIGNOFF_RUN_DIR) \
+	  SIGNOFF_CHECK_VARS="$(ECO12_CHECK_VARS)" $(signoff_run)
+
+# Release 1.1 as it was signed off: the 1.0 layout, the ECO on it, and the checks on the ECO layout
+signoff-1.1:
 	SIGNOFF_RELEASE=1.1 SIGNOFF_CONFIG=signoff/rre_eco.toml \
 	  SIGNOFF_FINAL_DIR=$(ECO_FINAL) SIGNOFF_FINAL_NETLIST=$(ECO_FINAL)/rre.v \
 	  SIGNOFF_SCAN_NETLIST=$(ECO_PNR)/e5_final.v SIGNOFF_SCAN_CHAINS=$(ECO_PNR)/e2_spares.chains \
@@ -52,6 +72,12 @@ eco-function: eco-src
 	$(SIGNOFF) run signoff/rre_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out $(SIGNOFF_DIR)/eco-function
 
+# Sign-off's function checks on the 1.2 sources: lock, design, bench
+.PHONY: eco12-function
+eco12-function: eco12-src
+	$(SIGNOFF) run signoff/rre_eco12.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(SIGNOFF_DIR)/eco12-function
+
 # Checks of the final layout. They read the checkpoint as it was built and
 # never rebuild a stage, so that a release run judges the layout it signed off
 final_built = @test -s $(1) || { echo "$@: FAIL: $(1) is missing or empty (make gds builds it)"; exit 1; }
@@ -60,7 +86,7 @@ check-final: scripts/check_floorplan.tcl
 	$(call final_built,$(FINAL_ODB))
 	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
 	@mkdir -p $(REPORTS)
-	CHECK_DB=$(FINAL_ODB) CHECK_LEGAL=1 $(CHECK_ENV) \
+	CHECK_DB=$(FINAL_ODB) CHECK_LEGAL=1 $(CHECK_ENV) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) \
 	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_final.txt | grep -E '^(PASS|FAIL|check_floorplan)'
 
 withdrawn-final: withdrawn-cases

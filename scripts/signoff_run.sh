@@ -38,17 +38,22 @@ case $release in
       clock-report hold-breakdown views-cases handoff ir-map correlation revision-check)
     layout_steps="build eco"
     ;;
+  1.2)
+    all_steps=(build eco eco12 views signoff floorplan scan-order-cases scan-flush xcheck slvt withdrawn utilisation
+      clock-report hold-breakdown views-cases handoff ir-map correlation revision-check)
+    layout_steps="build eco eco12"
+    ;;
   *)
-    echo "signoff-run: FAIL: no release $release (1.0 or 1.1)"
+    echo "signoff-run: FAIL: no release $release (1.0, 1.1 or 1.2)"
     exit 1
     ;;
 esac
 
 # Steps that need another step to have passed
-declare -A needs=([eco]=build [views-cases]="$layout_steps views" [handoff]="$layout_steps views")
+declare -A needs=([eco]=build [eco12]="build eco" [views-cases]="$layout_steps views" [handoff]="$layout_steps views")
 for name in "${all_steps[@]}"; do
   case $name in
-    build | eco | views-cases | handoff) ;;
+    build | eco | eco12 | views-cases | handoff) ;;
     *) needs[$name]=$layout_steps ;;
   esac
 done
@@ -60,6 +65,7 @@ step_command() {
   case $1 in
     build) command=("${sub[@]}" all gds) ;;
     eco) command=("${sub[@]}" eco) ;;
+    eco12) command=("${sub[@]}" eco12) ;;
     views) command=("${check[@]}" views) ;;
     signoff)
       command=("$signoff_command" run "$config" -j "$jobs" --out "$out")
@@ -73,9 +79,11 @@ step_command() {
       command=("${check[@]}" scan-flush SCAN_NETLIST="$scan_netlist" SCAN_CHAINS="$scan_chains" SCAN_BUILD="$scan_build")
       ;;
     xcheck)
-      # Release 1.1 runs the four-state check on its patched sources
+      # Releases 1.1 and 1.2 run the four-state check on their patched sources
       if [ "$release" = 1.1 ]; then
         command=("${check[@]}" eco-xcheck)
+      elif [ "$release" = 1.2 ]; then
+        command=("${check[@]}" eco12-xcheck)
       else
         command=("${check[@]}" xcheck XCHECK_BUILD="$build/xcheck")
       fi
@@ -89,7 +97,13 @@ step_command() {
     handoff) command=("${check[@]}" handoff) ;;
     ir-map) command=("${check[@]}" ir-map SIGNOFF_OUT="$out" IR_MAP_DIR="$out/ir") ;;
     correlation) command=("${check[@]}" correlation SIGNOFF_OUT="$out") ;;
-    revision-check) command=("${check[@]}" revision-check revision-check-cases) ;;
+    revision-check)
+      if [ "$release" = 1.2 ]; then
+        command=("${check[@]}" revision12-check revision-check-cases)
+      else
+        command=("${check[@]}" revision-check revision-check-cases)
+      fi
+      ;;
     *) return 1 ;;
   esac
 }
