@@ -284,3 +284,87 @@ The run record is ``runs/release-1.1.rst``.
      - low
      - Spare delay cells are left out while their outputs are open; a wired spare is classed like any repair cell.
      - ``make hold-breakdown`` on the 1.1 layout; case ``hold_breakdown_eco_spare_wired``
+
+Findings of release 1.2
+-----------------------
+
+Release 1.2 fixes three faults of 1.1 by a metal-only ECO on the 1.1 layout.
+Rows D1 to D3 are the faults found by reading the 1.1 RTL against the interface specification, and each was first shown by a directed bench case on the 1.1 sources (``runs/errata-1.2.rst``).
+Rows M1 to M5 are the faults found in the plan of the fixes before they were built.
+Rows G1 to G5 came up while they were built and verified.
+The run record is ``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With ``PL_CREDIT_LIMIT`` 0, a context that holds cells stays the drain's candidate, so a context disabled in mid-read that owes only its aborted completion is never picked; when it is enabled again its first beat blocks ingress for every context.
+     - high
+     - While ``PL_CREDIT_LIMIT`` is 0, a candidate that holds cells is passed over and the round-robin pointer moves past it.
+     - ``d1_abort`` (fails on 1.1, passes on 1.2; ``credit`` run), unit test ``drain``, mutants ``fix12_mutant_pass_removed`` and ``fix12_mutant_pointer_held``
+   * - D2
+     - A write carried out in ``clk_core`` is acknowledged from levels sampled before a reset of ``clk_core`` alone cleared it; ``reg_ack`` falls with ``reg_req`` high, the requester drops ``reg_req`` and the write is lost.
+     - high
+     - A ``clk_reg`` replay flag on a spare flop, set on the first edge that sees ``clk_core`` down while a write is acknowledged; the held write is carried out once more when ``clk_core`` is up, without a second acknowledge.
+     - ``d2_replay`` (fails on 1.1, passes on 1.2; ``regs`` run), unit tests ``regs`` and ``regs_sweep``, mutants ``fix12_mutant_replay_never_set`` and ``fix12_mutant_second_ack``
+   * - D3
+     - ``ready_q`` is loaded on the edge after the synchronised ``clk_core`` reset rises, so a beat that transfers on edge L+2 is taken and cleared while the logic behind ``in_ready`` is in reset.
+     - low
+     - A third ``clk_core`` reset stage on a spare flop drives the whole ``clk_core`` reset tree, and ``ready_q`` is held in reset by both stages.
+     - ``d3_ready`` (fails on 1.1, passes on 1.2; ``reset`` run), mutants ``fix12_mutant_ready_late_only`` and ``fix12_mutant_late_stage_removed``
+   * - M1
+     - The 1.1 logic stage cannot make these fixes: D2 and D3 add registers, D1 changes the pick select of 81 registers with cell types that the spares lack, and D3 changes the reset of every ``clk_core`` register.
+     - high
+     - Each fix is a short list of named edits on the 1.1 netlist, on named nets and the nearest free spare of each type; the edited netlist is proved equal to the synthesised 1.2 sources before the route.
+     - ECO stage ``m1_edit``; ``make eco12-equiv`` (sign-off ``equiv`` on the edit checkpoint, 6 of 6 items); sign-off ``equiv`` and ``rtl`` (``release-1.2``)
+   * - M2
+     - Passing over a credit-less candidate at any limit lets two contexts swap every cycle and starves one of them for every second limit.
+     - high
+     - Pass over only while ``PL_CREDIT_LIMIT`` is 0.
+     - ``d1_limits`` (limits 1 to 8), unit test ``drain``, mutant ``fix12_mutant_pass_any_limit``
+   * - M3
+     - While the flag waits for ``clk_core``, a second write reloads the request fields, and the replay writes it instead of the lost one.
+     - high
+     - ``start`` is held off while the flag is set.
+     - ``d2_replay`` (second write queued), unit test ``regs``, mutant ``fix12_mutant_start_not_held``
+   * - M4
+     - A flag that remembers any last write replays one whose handshake ended before the reset.
+     - medium
+     - The flag is set only while the write is still acknowledged (see G1 for the edge before).
+     - ``d2_ended``, unit test ``regs``, mutant ``fix12_mutant_replay_without_ack``
+   * - M5
+     - Resetting only the ingress one edge later lets the register map clear one edge before it on a one-edge reset, so contexts in a read raise aborts and drop counts after the reset.
+     - medium
+     - The added stage drives the whole ``clk_core`` reset; only ``ready_q`` also takes the earlier stage.
+     - ``d3_short`` (``reset`` run)
+   * - G1
+     - The first 1.2 RTL set the flag only while ``reg_ack`` was high; a write acknowledged on the ``clk_reg`` edge before the clear lost ``reg_ack`` before ``clk_reg`` saw ``clk_core`` down, and was lost at 8 of 61 positions of ``d2_replay``.
+     - high
+     - A second ``clk_reg`` spare flop holds ``ack_q`` for one more edge, and the flag is also set from it.
+     - ``d2_replay``, unit test ``regs_sweep`` (0 writes lost), mutant ``fix12_mutant_replay_ack_now_only``
+   * - G2
+     - A requester that holds ``reg_req`` three or more ``clk_reg`` edges after ``reg_ack`` can get a second ``reg_ack`` after ``reg_req`` fell, when a short reset of ``clk_core`` alone lands in that time: the held request is taken as a new access and acknowledged late. The same holds in 1.0 and 1.1.
+     - medium
+     - None in 1.2, since a fix changes the acknowledge again and no spare ``clk_reg`` flop is left. The requester drops ``reg_req`` on the first ``clk_reg`` edge on which it sees ``reg_ack``, as the reference requester does (erratum in the release notes).
+     - unit test ``regs_held``, a listed miss (``make eco12-unit-misses``)
+   * - G3
+     - With the replay taken from ``ack_q`` and one delayed copy, a reset of ``clk_core`` alone that begins and ends within the ``clk_reg`` cycle in which a slow requester drops ``reg_req`` is seen too late, so the write is not replayed. No run covers it: the bench's requester drops ``reg_req`` within a nanosecond of the edge.
+     - low
+     - None in 1.2 (it needs a second delayed copy, and no spare ``clk_reg`` flop is left). The same workaround as G2 closes it.
+     - reasoning only, listed as open
+   * - G4
+     - Equivalence of the edited layout netlist with the 1.2 RTL by the flow's own equivalence tool found no relation between the registers (inconclusive), where the 1.1 check had compared the synthesised netlist.
+     - low
+     - The edit checkpoint is proved by sign-off's ``equiv`` check on its DEF before the route.
+     - ``make eco12-equiv``
+   * - G5
+     - The floorplan check's ``spares`` item fails on every spare that the ECO put to use (82 faults: not dont_touch, inputs off their ties, outputs loaded).
+     - low
+     - The check reads the ECO's list of used spares, holds them to their island and clock only, and fails on a listed name that is no spare.
+     - ``make check-final`` on the 1.2 layout with and without the list

@@ -153,12 +153,14 @@ Registers
 
 The register port runs on ``clk_reg`` with a request and acknowledge handshake.
 The register map and the handshake are in the interface specification, Register port.
+Your requester must drop ``reg_req`` on the first ``clk_reg`` edge on which it sees ``reg_ack``.
+A requester that holds it longer can be acknowledged a second time after ``reg_req`` falls, when a reset of ``clk_core`` alone lands in that time (the release notes, errata, all releases).
 
 Revision
 ^^^^^^^^
 
-``REVISION`` (address 0x03) reads 0x0000_0101 in release 1.1, major 1 in bits [15:8] and minor 1 in bits [7:0].
-In release 1.0 the address is unmapped and reads 0, so software can tell the two apart.
+``REVISION`` (address 0x03) reads 0x0000_0102 in release 1.2 and 0x0000_0101 in release 1.1, with the major number in bits [15:8] and the minor number in bits [7:0].
+In release 1.0 the address is unmapped and reads 0, so software can tell the three apart and apply the errata of the release notes to 1.0 and 1.1 alone.
 
 Each of the 16 bits comes from a kept buffer whose input sits on a tie-high or tie-low cell, with the opposite tie placed beside it in the same row (instances ``u_regs.u_revision.bit<i>_buf``, ``bit<i>_tie_hi`` and ``bit<i>_tie_lo``).
 A metal-only revision changes a bit by moving its buffer's input from one tie to the other, a connection within the three cells' span.
@@ -184,6 +186,101 @@ To use spares in a metal-only change:
 3. For a spare flop, connect D only. Its clock, scan enable and scan chain stay as they are, so the chains and the chain report (``e2_spares.chains`` of the ECO) stay valid.
 4. Route only the changed nets on M1 to M7 without moving a cell, time the whole layout at FF and SS in both modes, and pad any new register path that misses hold at FF with the island's HB cells.
 5. Check that the base layers are unchanged (sign-off's ``[frozen]`` table with ``keep = ["base_layers"]``).
+
+Spares after release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 put 22 spares to use in eight islands (``eco/flow12/edit.tcl``, which is also a worked example of the procedure above).
+Both ``clk_reg`` spare flops are now taken, so a further fix that needs a ``clk_reg`` register cannot be made in metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Placed
+     - Used in 1.2
+     - Left
+   * - AND2x2
+     - 57
+     - 5
+     - 52
+   * - OR2x2
+     - 57
+     - 4
+     - 53
+   * - NAND2x1
+     - 114
+     - 3
+     - 111
+   * - NAND3x1
+     - 57
+     - 3
+     - 54
+   * - INVx2
+     - 114
+     - 2
+     - 112
+   * - NOR3x1
+     - 57
+     - 1
+     - 56
+   * - OAI21x1
+     - 57
+     - 1
+     - 56
+   * - SDFHx1 (``clk_core``)
+     - 55
+     - 1
+     - 54
+   * - SDFHx1 (``clk_reg``)
+     - 2
+     - 2
+     - 0
+   * - NOR2x1
+     - 114
+     - 0
+     - 114
+   * - BUFx2, AOI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2
+     - 57 each
+     - 0
+     - 57 each
+   * - HB1 to HB4
+     - 57 each
+     - 0
+     - 57 each
+
+Every island not listed below is as release 1.1 left it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Used in 1.2
+     - For
+   * - 00
+     - flop (``clk_reg``), AND2, INV, NAND2 (two), NAND3, OAI21, OR2
+     - D2: replay flag and its next state, ``start`` held off, ``req_q`` raised again
+   * - 01
+     - flop (``clk_reg``), AND2
+     - D2: last acknowledge, ``reg_ack`` held low while the flag is set
+   * - 14
+     - NAND2, NAND3, NOR3
+     - D1: ``PL_CREDIT_LIMIT`` = 0 decoded from the limit register
+   * - 17
+     - NAND3
+     - D1: the same decode
+   * - 19
+     - AND2, OR2
+     - D1: stopped and holding cells; round-robin pointer enable
+   * - 38
+     - AND2, OR2
+     - D1: pass; the pick's keep select
+   * - 44
+     - AND2
+     - D2: ``start`` held off while the flag is set
+   * - 48
+     - flop (``clk_core``), INV, OR2
+     - D3: the third reset stage and ``ready_q``'s reset from both stages
 
 The DMA write engine's buffer
 -----------------------------

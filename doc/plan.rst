@@ -309,3 +309,47 @@ The spare flop is not dont_touch.
 It is live in its chain, which keeps it, and its clock, enable and scan nets must stay open to the hold repair after the ECO route.
 
 To use a spare, you must first clear dont_touch on the cell and on its tie net, because the database refuses to disconnect a pin of either.
+
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 fixes the drain's pick, the register port's replay and the ``clk_core`` reset (the design review, findings of release 1.2) on the routed 1.1 layout, in metal alone.
+No cell is added, removed, moved or resized, and the fill stays as it is.
+The fixes are first written in RTL (``eco/rre-1.2.patch`` on the 1.1 sources), so that the synthesised 1.2 sources are the reference for the edits.
+
+Each fix is a short list of named edits in ``eco/flow12/edit.tcl``.
+A net of the 1.1 netlist that the fix changes is named with its function, such as ``_027891_`` for the pick's keep select (``!(cand_ok && !grant)``) and ``_027245_`` for ``start``.
+Each was found by reading the netlist, and the drain's by simulating the 1.1 netlist's cones on random register states against the RTL expression; the equivalence proof below covers every one.
+A cut moves the net's driver onto a new net, so that a spare gate can drive the old net and every load on it follows.
+Each gate is the nearest free spare of its type to the cells that it joins, and dont_touch is lifted on the spares used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Edits
+     - Spares
+   * - D1
+     - Decode ``PL_CREDIT_LIMIT`` = 0 from the limit flops' QN; AND it with ``cand_nonzero``; OR the result into the keep select; OR ``cand_ok`` and the result into the enable of the pointer's clock gate
+     - 2 NAND3, NAND2, NOR3, 2 AND2, 2 OR2
+   * - D2
+     - Replay flag and last acknowledge on the two ``clk_reg`` spare flops; the flag's next state; ``start`` ANDed with the flag's QN; OR the flag into ``req_q``'s request term; AND ``ack_q``'s D with the flag's QN
+     - 2 flops, INV, NAND3, OAI21, 2 NAND2, 3 AND2, OR2
+   * - D3
+     - A ``clk_core`` spare flop takes the synchroniser's output and, through an inverter, drives the root of the reset tree; ``ready_q``'s reset pin takes the OR of both stages
+     - flop, INV, OR2
+   * - REVISION
+     - Bit 0 moves to its low tie, bit 1 to its high tie
+     - none
+
+A spare flop keeps its clock, scan enable and chain place, so the chains and their report stay valid.
+Each enable that a fix changes reaches only registers of that change: the pointer's clock gate clocks the seven ``pointer_q`` flops, and the gates on ``start`` clock only request fields and two lockup latches, whose outputs feed scan inputs alone.
+
+The stages are ``m1_edit`` (the edits, and a check that no cell changed), ``m2_route`` (the changed nets on M2 to M7, with the 1.1 route's layer settings), ``m3_hold`` (the whole layout at FF and SS in both modes on the flow's extraction, hold repair on spare HB cells), and ``m4_final`` (supplies, final views and GDS, with the 1.1 fill).
+Each writes a checkpoint.
+Setup is recovered only by the choice of spares and of the route.
+
+Sign-off's ``[frozen]`` table for 1.2 bounds the rerouted nets.
+The edits rewire 61 nets.
+Hold repair may take up to 20 spare delay cells, two nets each, and the router moves about half a neighbour for each net that it routes (1.1: 1,232 nets rerouted for 818 routed).
+So the bound is (61 + 40) x 1.5, or 152 nets.

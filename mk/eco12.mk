@@ -96,3 +96,17 @@ revision12-check:
 eco12-equiv: $(ECO12_PNR)/m1_edit.odb $(ECO12_NETLIST)
 	$(SIGNOFF) run signoff/rre_eco12.toml -j $(SIGNOFF_JOBS) --only equiv -D final_def=$(ECO12_PNR)/m1_edit.def \
 	  --out $(ECO12_BUILD)/equiv-edit
+
+# Picture of the used spares and the nets that the edits made, over the macros
+.PHONY: eco12-picture
+ECO12_PICTURE ?= $(ECO12_REPORTS)/spares12.png
+eco12-picture: $(ECO12_PNR)/m3_hold.odb $(ECO12_REPORTS)/spares_used.txt scripts/eco12_picture.tcl
+	DEF=$(ECO12_PNR)/m3_hold.def PNG=$(ECO12_PICTURE) SPARES_USED=$(ECO12_REPORTS)/spares_used.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/eco12_picture.tcl > $(ECO12_LOGS)/eco12_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO12_LOGS)/eco12_picture.log; exit 1; }
+	@grep '^eco12_picture' $(ECO12_LOGS)/eco12_picture.log
+	DEF=$(ECO12_PNR)/m3_hold.def PNG=$(ECO12_PICTURE:.png=_control.png) SPARES_USED=$(ECO12_REPORTS)/spares_used.txt \
+	  AREA="40 75 330 130" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/eco12_picture.tcl > $(ECO12_LOGS)/eco12_picture_control.log 2>&1 \
+	  || { tail -n 20 $(ECO12_LOGS)/eco12_picture_control.log; exit 1; }
+	@grep '^eco12_picture' $(ECO12_LOGS)/eco12_picture_control.log

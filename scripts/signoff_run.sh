@@ -177,8 +177,13 @@ run_step() {
 
 # Folder of the final DEF that a configuration names under [files]
 config_final_dir() {
-  local def
+  local def name
   def=$(sed -n 's/^def *= *"\(.*\)"/\1/p' "$config" | head -n 1)
+  # A DEF named by a [vars] entry is that entry's default
+  if [[ $def == \$* ]]; then
+    name=${def#\$}
+    def=$(sed -n "s/^$name *= *\"\\(.*\\)\"/\\1/p" "$config" | head -n 1)
+  fi
   [ -n "$def" ] && dirname "$def"
 }
 
