@@ -291,7 +291,7 @@ Findings of release 1.2
 Release 1.2 fixes three faults of 1.1 by a metal-only ECO on the 1.1 layout.
 Rows D1 to D3 are the faults found by reading the 1.1 RTL against the interface specification, and each was first shown by a directed bench case on the 1.1 sources (``runs/errata-1.2.rst``).
 Rows M1 to M5 are the faults found in the plan of the fixes before they were built.
-Rows G1 to G5 came up while they were built and verified.
+Rows G1 to G6 came up while they were built and verified.
 The run record is ``runs/release-1.2.rst``.
 
 .. list-table::
@@ -368,3 +368,8 @@ The run record is ``runs/release-1.2.rst``.
      - low
      - The check reads the ECO's list of used spares, holds them to their island and clock only, and fails on a listed name that is no spare.
      - ``make check-final`` on the 1.2 layout with and without the list
+   * - G6
+     - Moving each revision bit's buffer onto its own unused tie left the freed tie with every pin open, and sign-off's ``[frozen]`` comparison counts such a cell as absent: 2 cells added and 2 removed against the goal of 0, with the base layers unchanged. A net of its own on each freed tie still left the newly used ties counted as added.
+     - medium
+     - Bits 0 and 1, which change in opposite directions and lie a row apart, exchange their ties, so every tie keeps one load.
+     - sign-off ``frozen`` and ``goals`` on the 1.2 layout; ``make revision12-check``

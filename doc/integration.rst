@@ -164,6 +164,8 @@ In release 1.0 the address is unmapped and reads 0, so software can tell the thr
 
 Each of the 16 bits comes from a kept buffer whose input sits on a tie-high or tie-low cell, with the opposite tie placed beside it in the same row (instances ``u_regs.u_revision.bit<i>_buf``, ``bit<i>_tie_hi`` and ``bit<i>_tie_lo``).
 A metal-only revision changes a bit by moving its buffer's input from one tie to the other, a connection within the three cells' span.
+Sign-off's ``[frozen]`` comparison counts a cell whose pins are all open as absent, so a buffer moved onto its own unused tie reads as one cell added (that tie) and one removed (the tie it leaves).
+Where two bits change in opposite directions, exchange their ties instead, as release 1.2 does for bits 0 and 1, whose cells lie a row apart: every tie then keeps one load.
 ``make revision-check`` holds the final netlist and DEF to this structure: every bit reaches the read data register ``u_regs.core_rdata_q[i]`` from its buffer, each buffer sits on the tie of the released value, the spare tie exists, and the three cells lie within 5 um.
 
 Spare cells

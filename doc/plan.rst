@@ -339,7 +339,7 @@ Each gate is the nearest free spare of its type to the cells that it joins, and 
      - A ``clk_core`` spare flop takes the synchroniser's output and, through an inverter, drives the root of the reset tree; ``ready_q``'s reset pin takes the OR of both stages
      - flop, INV, OR2
    * - REVISION
-     - Bit 0 moves to its low tie, bit 1 to its high tie
+     - Bits 0 and 1 exchange their ties: bit 0's buffer moves to bit 1's low tie, a row away, and bit 1's to bit 0's high tie. Each tie keeps one load, because sign-off's layout comparison counts a cell with every pin open as absent, so a buffer moved onto its own unused tie reads as one cell added and one removed
      - none
 
 A spare flop keeps its clock, scan enable and chain place, so the chains and their report stay valid.
@@ -352,4 +352,4 @@ Setup is recovered only by the choice of spares and of the route.
 Sign-off's ``[frozen]`` table for 1.2 bounds the rerouted nets.
 The edits rewire 61 nets.
 Hold repair may take up to 20 spare delay cells, two nets each, and the router moves about half a neighbour for each net that it routes (1.1: 1,232 nets rerouted for 818 routed).
-So the bound is (61 + 40) x 1.5, or 152 nets.
+So the bound is (61 + 40) x 1.5, or 151 nets.

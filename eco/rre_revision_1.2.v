@@ -21,13 +21,14 @@ module rre_revision(value);
   wire bit15_in;
 
   // Bit i is the kept buffer bit<i>_buf on one tie, with the opposite tie unused
-  // beside it. A metal change moves the buffer input to that tie.
-  BUFx2_ASAP7_75t_L bit0_buf (.A(bit0_in), .Y(value[0]));
-  TIEHIx1_ASAP7_75t_L bit0_tie_hi (.H());
-  TIELOx1_ASAP7_75t_L bit0_tie_lo (.L(bit0_in));
-  BUFx2_ASAP7_75t_L bit1_buf (.A(bit1_in), .Y(value[1]));
-  TIEHIx1_ASAP7_75t_L bit1_tie_hi (.H(bit1_in));
-  TIELOx1_ASAP7_75t_L bit1_tie_lo (.L());
+  // beside it. A metal change moves the buffer input to that tie. In 1.2 bits 0
+  // and 1 exchanged their ties, so that no tie is left with every pin open.
+  BUFx2_ASAP7_75t_L bit0_buf (.A(bit1_in), .Y(value[0]));
+  TIEHIx1_ASAP7_75t_L bit0_tie_hi (.H(bit0_in));
+  TIELOx1_ASAP7_75t_L bit0_tie_lo (.L());
+  BUFx2_ASAP7_75t_L bit1_buf (.A(bit0_in), .Y(value[1]));
+  TIEHIx1_ASAP7_75t_L bit1_tie_hi (.H());
+  TIELOx1_ASAP7_75t_L bit1_tie_lo (.L(bit1_in));
   BUFx2_ASAP7_75t_L bit2_buf (.A(bit2_in), .Y(value[2]));
   TIEHIx1_ASAP7_75t_L bit2_tie_hi (.H());
   TIELOx1_ASAP7_75t_L bit2_tie_lo (.L(bit2_in));

@@ -164,4 +164,4 @@ max = 0
 # net it routes (1.1: 1,232 nets rerouted for 818 routed): (61 + 40) x 1.5
 [[goal]]
 figure = "nets_rerouted"
-max = 152
+max = 151

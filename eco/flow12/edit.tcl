@@ -220,27 +220,32 @@ set ready_reset [new_net eco12_ready_rst]
 drive $ready_gate Y $ready_reset
 connect $ready_d_gate C $ready_reset
 
-# REVISION 0x0102: bit 0 to its low tie, bit 1 to its high tie
+# REVISION 0x0102: bits 0 and 1 exchange their ties
 
-# The revision cells stay dont_touch after the move
-foreach {bit from old_pin to pin} {0 tie_hi H tie_lo L 1 tie_lo L tie_hi H} {
-  set buffer [find_inst u_regs.u_revision.bit${bit}_buf]
-  set old_tie [find_inst u_regs.u_revision.bit${bit}_$from]
-  set new_tie [find_inst u_regs.u_revision.bit${bit}_$to]
-  set net [net_of $buffer A]
-  foreach inst [list $old_tie $new_tie] {
-    $inst setDoNotTouch 0
-  }
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [pin_of $old_tie $old_pin] disconnect
-  connect $new_tie $pin $net
-  $net setDoNotTouch $held
-  foreach inst [list $old_tie $new_tie] {
-    $inst setDoNotTouch 1
-  }
-  note "revision bit $bit: [$net getName] from bit${bit}_$from to bit${bit}_$to"
+# Bit 0 (1 in 1.1) must read 0 and bit 1 (0 in 1.1) must read 1, and their
+# cells lie a row apart. Each buffer moves to the other bit's tie, so every
+# tie keeps one load: moving a buffer onto its own unused tie would leave a
+# tie with every pin open, which the layout comparison counts as a removed
+# cell, and the other as an added one
+set buffer0 [find_inst u_regs.u_revision.bit0_buf]
+set buffer1 [find_inst u_regs.u_revision.bit1_buf]
+set high [net_of $buffer0 A]
+set low [net_of $buffer1 A]
+if {![string match TIEHI* [[[inst_of_pin_net $high] getMaster] getName]]
+    || ![string match TIELO* [[[inst_of_pin_net $low] getMaster] getName]]} {
+  error "eco12 edit: revision bits 0 and 1 are not on a high and a low tie"
 }
+foreach net [list $high $low] buffer [list $buffer0 $buffer1] {
+  $buffer setDoNotTouch 0
+  $net setDoNotTouch 0
+}
+connect $buffer0 A $low
+connect $buffer1 A $high
+foreach net [list $high $low] buffer [list $buffer0 $buffer1] {
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+note "revision bit 0 on [$low getName], bit 1 on [$high getName]"
 
 # Check: no cell added, removed, moved or resized, fill included
 set changed 0
