@@ -521,6 +521,8 @@ The port uses a four-phase handshake on ``clk_reg``:
 A write has taken effect in ``clk_core`` when ``reg_ack`` rises, so a read that follows returns the written value.
 A read returns the register's value on one ``clk_core`` edge between the rise of ``reg_req`` and the rise of ``reg_ack``.
 The time an access takes is not specified. The requester waits for ``reg_ack``.
+Drop ``reg_req`` on the first ``clk_reg`` edge on which you see ``reg_ack``.
+In every release so far, a requester that holds ``reg_req`` three or more edges longer can see a second ``reg_ack`` rise after ``reg_req`` fell, when a reset of ``clk_core`` alone lands in that time (the release notes, errata).
 
 Reset and the handshake
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -46,3 +46,13 @@ release-1.1,ad6a4e7,"make signoff from a clean checkout: 1.0 GDS, ECO, views, wh
 ci-bf94c08,bf94c08,".ci/run on a clean clone with an empty HOME: 10 of 10 steps, 9 min 27 s",,,,,,,
 ci-4ab562e,4ab562e,".ci/run on a clean clone with an empty HOME: 13 of 13 steps, 9 min 40 s",,,,,,,
 check-1.0,f2081d2,"make signoff-1.0 from a clean checkout: 1.0 GDS, views, whole sign-off of 1.0 (SIGNOFF PASS, 29 checks), 16 of 16 steps",+109.7 (sign-off),0,+7.95 (sign-off),0 (global route),0,"final DEF equal to release-1.0 (df944dd)",release-1.1.rst
+ci-2e11ffe,2e11ffe,".ci/run on a clean clone with an empty HOME: 19 of 19 steps, 21 min 15 s (errata 6 of 6, fix mutants 10 of 10 killed)",,,,,,,errata-1.2.rst
+equiv-edit,2e11ffe (main build),"make eco12-equiv: sign-off equiv on the m1_edit checkpoint before the route, against the 1.2 synthesis: PASS, 6 of 6 items",,,,,,,release-1.2.rst
+release-1.2-stop1,2e11ffe,"make signoff from a clean checkout: build, eco and eco12 passed (1.2 final DEF d5fdbb9); the driver refused the sign-off step, since the configuration names its DEF through a [vars] entry ('reads ., not build/eco12/final'); stopped",+119.1 (flow),0,+8.04 (flow),0 (edit route),0 (router),,release-1.2.rst
+signoff-17,1c8e232 (layout of 2e11ffe in the main build),"sign-off --only function,logic,goals on the 1.2 layout: 11 checks pass; goals fail on cells added 2 and removed 2 (two revision ties each way) and on figures that a partial run does not measure",,,,,,"frozen 5 of 5: added 2, removed 2, moved 0, resized 0, rerouted 65",release-1.2.rst
+release-1.2-stop2,1c8e232,"make signoff from a clean checkout, stopped by hand during sign-off after signoff-17 showed the goals failure",,,,,,,release-1.2.rst
+signoff-18,1c8e232 with the freed ties on nets of their own (main build),"sign-off --only structure,frozen,lvs,routing,goals: all pass but goals (cells added 2: the newly used ties)",,,,,0,"frozen: added 2, removed 0, rerouted 65",release-1.2.rst
+signoff-19,013393a (main build),"sign-off --only structure,frozen,lvs,equiv,goals after bits 0 and 1 exchanged their ties: all pass but goals on figures that a partial run does not measure",,,,,,"frozen 5 of 5: added 0, removed 0, moved 0, resized 0, rerouted 66",release-1.2.rst
+signoff-20,013393a (main build),"sign-off --only slack,electrical,corners,parasitics on the 1.2 layout",+120.4 (sign-off),0,+8.0 (sign-off),,,slack 36 of 36,release-1.2.rst
+ci-52b9bd0,52b9bd0,".ci/run on a clean clone with an empty HOME: 19 of 19 steps, 21 min 37 s",,,,,,,
+release-1.2,013393a,"make signoff from a clean checkout: 1.0 GDS, 1.1 ECO, 1.2 metal-only ECO, views, whole sign-off of 1.2 (SIGNOFF PASS, 29 checks), 19 of 19 steps, 2 h 23 min 47 s",+120.4 (sign-off),0,+8.0 (sign-off),0 (edit route),0,"cells 64,145 (as 1.1), 22 spares used, added/removed/moved/resized 0, nets rerouted 66, power 252.2 mW",release-1.2.rst

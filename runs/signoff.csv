@@ -39,3 +39,23 @@ rre-1.1,setup_slack_ns,0.121575
 rre-1.1,synth_cells,50336
 rre-1.1,timed_endpoints,81652
 rre-1.1,wire_length_um,673411
+rre-1.2,bench_e2e_latency_cycles,7
+rre-1.2,bench_in_cells_per_cycle,0.999
+rre-1.2,bench_out_cells_per_cycle,0.985
+rre-1.2,bench_out_cells_per_cycle_below_minimum,0.895
+rre-1.2,bench_read_latency_cycles,4
+rre-1.2,bench_workload_window_end_ns,13116.4
+rre-1.2,bench_workload_window_start_ns,3980.4
+rre-1.2,cell_area_um2,11718.4
+rre-1.2,core_area_um2,64403.9
+rre-1.2,die_area_um2,67184.6
+rre-1.2,excepted_endpoints,696
+rre-1.2,exceptions,9
+rre-1.2,hold_slack_ns,0.008009
+rre-1.2,max_delays_ns,1.1428
+rre-1.2,period_ns,1.1428
+rre-1.2,power_mw,252.244
+rre-1.2,setup_slack_ns,0.120358
+rre-1.2,synth_cells,50781
+rre-1.2,timed_endpoints,81658
+rre-1.2,wire_length_um,673863
