@@ -1,6 +1,309 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the read response engine (``rre``) is commit 013393a.
+It is the 1.1 layout with three faults of 1.1 fixed by a metal-only ECO, and ``REVISION`` at 0x0000_0102.
+No cell was added, removed, moved or resized, and the fill of 1.1 is unchanged, so both NIC instances take the 1.1 base layers.
+The release run ``release-1.2`` rebuilt the 1.0 and 1.1 layouts from a clean checkout with an empty build folder, applied the 1.2 ECO, built the views, and ended with ``SIGNOFF PASS rre-1.2: 29 passed`` and all 19 steps passing (2 h 23 min 47 s at ``-j 6`` on 15 cores, of which sign-off 1 h 31 min 40 s).
+Its record is ``runs/release-1.2.rst``.
+
+Changes since 1.1
+^^^^^^^^^^^^^^^^^
+
+- D1, drain: while ``PL_CREDIT_LIMIT`` is 0, a candidate that holds cells is passed over and the round-robin pointer moves past it, so an aborted completion is sent with the payload class stopped (interface specification, Egress, Credits).
+- D2, register port: a write acknowledged from levels sampled before a reset of ``clk_core`` alone cleared it is carried out once more when ``clk_core`` is up, without a second acknowledge, and no other access starts before that (Register port, Reset and the handshake).
+- D3, reset: a third ``clk_core`` reset stage drives the ``clk_core`` logic, and ``in_ready`` is held low by both stages, so the ``clk_core`` domain resets on edges L+3 to H+2 and no beat transfers while the logic behind ``in_ready`` is in reset (Reset).
+- ``REVISION`` reads 0x0000_0102: bits 0 and 1 exchanged their ties.
+- The fixes use 22 spares in eight islands, listed with the spares left in the integration notes (Spares after release 1.2), and shown in ``doc/spares12.png`` and ``doc/spares12_control.png`` (``make eco12-picture``).
+- Nothing changed at the ports, in the pin orders, the outline, the placement or the scan chains.
+
+Rebuilding
+^^^^^^^^^^
+
+Check out commit 013393a or later, leave ``build/`` empty (or link it to an empty folder), and run ``make signoff``.
+It builds the 1.0 layout (final DEF MD5 df944dd4226f5274504b5c0e4e4b7912) and the 1.1 layout (8cd096c2c9cc1d5001e8c81df626b134), applies ``eco/rre-1.2.patch`` after ``eco/rre-1.1.patch`` to a copy of the sources, synthesises them, runs the edit, route, hold and final stages into ``build/eco12/final/`` (final DEF MD5 8c89a7720026a42d9d1965b3753f87a6), writes the views into ``build/eco12/views/``, signs off with ``signoff/rre_eco12.toml`` and runs the project's checks on the 1.2 layout.
+``make signoff-1.1`` and ``make signoff-1.0`` run the release runs of 1.1 and 1.0.
+
+Views
+^^^^^
+
+The sizes and SHA-256 sums are those of the release run's manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``rre.gds``
+     - 147,043,978
+     - ``8a534a808213711a027d8c387e321ecaaa862d453bcbf94987ae929cd3b6d235``
+   * - ``rre.lef``
+     - 199,055
+     - ``1a56e73308cf4ee10ebf9f3e79f611662d7e9559b43a264d3a09fcbc3f05602b``
+   * - ``rre_slow.lib``
+     - 3,200,058
+     - ``acf9f52c434703eff0dfdab959797eb5f732fb9ad882ecd581c49ac9e9e5f7e3``
+   * - ``rre_fast.lib``
+     - 3,267,115
+     - ``d68a3ffd121b3ecbf0879e524ac4ffc5f43a17d3dab71fc6e632bb696c9745f4``
+   * - ``rre.v``
+     - 8,952,018
+     - ``6a1c1b62c0dff3bdaf5bc5d5c46d69a17e54ec79d52ad0a03fc1b75292ae3ff0``
+   * - ``rre_slow.spef``
+     - 94,289,297
+     - ``6267d634a808bd48bfb8beba70d66048403f7647f2761379444812e5585175dd``
+   * - ``rre_fast.spef``
+     - 94,289,441
+     - ``ce89da8857b876a9d7bdf596bb200a406e581d4076d04c4a81ba905f1080425b``
+   * - ``rre.sdc``
+     - 538,834
+     - ``2e4b8c06dc0f8557c2ef55655629609de59866eac7ff03219f9274f3648645d3``
+   * - ``rre_shift.sdc``
+     - 538,408
+     - ``dcbb9035dda19990ee162f0a7b4f3c3a7a342a89daa497a8e42425ff8ea89642``
+   * - ``north_ingress.txt``
+     - 7,245
+     - ``b8fc6769beba6dac035f82cdb08b53e84c5a0504b5ab658469717d30158f321e``
+   * - ``south_egress.txt``
+     - 7,018
+     - ``8602d01ddaed8b027a13a622ebcc009da27d0d160088cdce1b7fa9dc5c582a3d``
+
+Targets
+^^^^^^^
+
+Every figure comes from the release run ``release-1.2`` unless the row names another.
+The limits are the specification's, unchanged from 1.0, and the ECO's own goals stand in ``signoff/rre_eco12.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty
+     - 875 MHz, slack >= 0
+     - +120.4 ps (1.1: +121.6 ps)
+     - ``release-1.2`` slack
+   * - hold at FF (and SS), 10 ps uncertainty
+     - slack >= 0; the block keeps 6 ps for flat timing at the chip
+     - +8.0 ps at FF in ``func`` and ``shift`` (+19.4 ps at SS)
+     - ``release-1.2`` slack
+   * - flow's parasitics against sign-off's, worst 100 hold endpoints at FF
+     - within 1 ps
+     - 0.000 ps in ``func`` and ``shift``
+     - ``release-1.2`` correlation
+   * - shift mode at 100 MHz
+     - slack >= 0
+     - setup +4.46 ns at SS, hold +8.0 ps at FF
+     - ``release-1.2`` slack
+   * - slew, capacitance
+     - Liberty limits (0.32 ns at SS)
+     - met, 13 of 13 items
+     - ``release-1.2`` electrical
+   * - port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns)
+     - as the limits
+     - slack passes; sdc 21 of 21, constrained 19 of 19
+     - ``release-1.2`` slack, sdc, constrained
+   * - read latency, grant to first egress beat
+     - 4 cycles
+     - 4
+     - ``release-1.2`` bench (``latency``)
+   * - end-to-end latency, idle context
+     - <= 10 cycles
+     - 7
+     - ``release-1.2`` bench (``latency``)
+   * - sustained workload, cells a cycle in / out
+     - >= 0.94
+     - 0.999 / 0.985
+     - ``release-1.2`` bench (``workload``, D = 2, limits 10)
+   * - outline
+     - 4:1, die_area_um2 at most 67,185
+     - 518.400 x 129.600 um (4.000:1), die 67,184.64 um2, unchanged
+     - ``release-1.2`` goals (11 of 11), frozen ``outline``
+   * - pins and pin order
+     - unchanged from 1.0
+     - 0 changes
+     - ``release-1.2`` frozen ``pins``, ``pin_order``
+   * - base layers and fill
+     - unchanged from 1.1 (metal-only)
+     - 0 changes
+     - ``release-1.2`` frozen ``base_layers``, ``placement``
+   * - cells added, removed, moved, resized
+     - 0 each (the ECO's goals)
+     - 0, 0, 0 and 0
+     - ``release-1.2`` frozen, goals
+   * - nets rerouted
+     - at most 151 (the ECO's goal)
+     - 66
+     - ``release-1.2`` frozen, goals
+   * - spare cells
+     - 1% to 2% of the standard-cell area
+     - 1,368 cells in 57 islands, 151.3 um2, 1.31%; 22 in use
+     - ``release-1.2`` floorplan check ``spares``
+   * - revision register
+     - reads 1.2 from a metal-programmable cell
+     - 0x0000_0102; 16 bits from kept buffers on ties, not folded (48 of 48 items)
+     - ``release-1.2`` bench (``regs``), revision check
+   * - global-route overflow
+     - 0
+     - 0 after the route of the edits
+     - ECO stage ``m2_route`` of ``release-1.2``
+   * - signal layers
+     - M1 to M7, M8 and M9 power only
+     - met; router violations 0, DRC violations 0
+     - ``release-1.2`` floorplan check, routing, drc
+   * - static IR drop per rail
+     - <= 2%
+     - VDD 0.97%, VSS 1.01%; in the register-file cluster 0.84% and 0.87%
+     - ``release-1.2`` ir, IR-drop map
+   * - SLVT share of cells
+     - <= 32%
+     - 4.02% (2,579 of 64,145 logic cells)
+     - ``release-1.2`` SLVT share
+   * - scan chains, longest within 5% of shortest
+     - 32 chains
+     - 32 chains of 542 to 548 flops (1.1%), 6 lockup latches, 17,427 scan flops; flush passes
+     - ``release-1.2`` floorplan check, scan flush
+   * - port-register skew (design review R9)
+     - 57.1 ps from the mean
+     - sign-off: 16.8 ps at SS, 21.8 ps at TT, 23.8 ps at FF; own report: spread 29.6 ps at SS, 35.0 ps at FF
+     - ``release-1.2`` clocks, clock report
+   * - register clock-pin slew
+     - 60 ps (sign-off's ASAP7 figure, at typical)
+     - sign-off: 35.1 ps at TT; own report: clk_core 51.2 ps at SS, 31.4 ps at FF, clk_reg 42.7 ps at SS
+     - ``release-1.2`` clocks, clock report
+   * - withdrawn shape in the netlist
+     - none
+     - 0 of 919,169 instances (1.2 synthesised, 1.0 stitched and 1.2 final netlists)
+     - ``release-1.2`` withdrawn-shape check
+   * - instances
+     - about 50,000
+     - 50,822 synthesised cells of the 1.2 sources (50,781 by sign-off's count), not placed; the layout keeps 1.1's 64,145 cells, 9,060 taps and 24 macros; utilisation 56.70%
+     - ``release-1.2`` size, utilisation
+   * - power at the workload (TT)
+     - (reported)
+     - 252.2 mW, of which memories 230.9 mW
+     - ``release-1.2`` power
+
+1.1 against 1.2
+^^^^^^^^^^^^^^^
+
+Both columns come from their release runs (``release-1.1``, ``release-1.2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - spares used, by type
+     - none
+     - 22: 3 flops (both ``clk_reg`` ones and one ``clk_core``), 5 AND2, 4 OR2, 3 NAND2, 3 NAND3, 2 INV, 1 NOR3, 1 OAI21
+   * - spares used, by island
+     - none
+     - 00 (8), 01 (2), 14 (3), 17 (1), 19 (2), 38 (2), 44 (1), 48 (3)
+   * - spares left
+     - 1,368 (1,254 gates, delay cells and flops, 114 ties)
+     - 1,232 gates, delay cells and flops, and the 114 ties; no ``clk_reg`` flop
+   * - cells added, removed, moved, resized (sign-off ``frozen``)
+     - 1,701, 150, 0, 0 against 1.0
+     - 0, 0, 0, 0 against 1.1, base layers and fill unchanged
+   * - nets rerouted (sign-off ``frozen``)
+     - 1,232 against 1.0
+     - 66 against 1.1 (61 edited, 5 neighbours), bound 151
+   * - setup at SS, ``func`` / ``shift``
+     - +121.6 ps / +4,462.8 ps
+     - +120.4 ps / +4,462.8 ps
+   * - setup at TT, ``func`` / ``shift``
+     - +295.7 ps / +4,537.5 ps
+     - +295.7 ps / +4,537.5 ps
+   * - setup at FF, ``func`` / ``shift``
+     - +393.1 ps / +4,580.0 ps
+     - +394.4 ps / +4,581.2 ps
+   * - hold at FF, ``func`` / ``shift``
+     - +8.0 ps / +8.0 ps
+     - +8.0 ps / +8.0 ps
+   * - hold at TT and SS, both modes
+     - +14.0 ps, +19.4 ps
+     - +14.0 ps, +19.4 ps
+   * - power at the workload (TT)
+     - 252.2 mW (clock tree 9.0, flops 7.0, logic 5.3, memories 230.9)
+     - 252.2 mW (clock tree 9.0, flops 7.0, logic 5.3, memories 230.9)
+   * - static IR drop, VDD / VSS
+     - 0.97% / 1.01%
+     - 0.97% / 1.01% (6.82 and 7.04 mV; cluster 0.84% and 0.87%)
+   * - wire length, vias
+     - 673,411 um, 708,726
+     - 673,863 um, 709,003
+   * - timed endpoints
+     - 81,652
+     - 81,658
+   * - wall time of the ECO (``make eco`` / ``make eco12``: synthesis and stages)
+     - 124 s
+     - 100 s
+   * - wall time of ``make signoff`` / sign-off alone
+     - 2 h 4 min 24 s / 1 h 21 min 38 s
+     - 2 h 23 min 47 s / 1 h 31 min 40 s
+
+Open items
+^^^^^^^^^^
+
+- A requester that holds ``reg_req`` three or more ``clk_reg`` edges after ``reg_ack`` can get a second ``reg_ack`` after ``reg_req`` fell (errata, G2).
+- A short reset of ``clk_core`` alone within the ``clk_reg`` cycle in which a slow requester drops ``reg_req`` can still lose a write (errata, G3), by reasoning; no run covers it.
+- Both ``clk_reg`` spare flops are used, so a later fix that needs a ``clk_reg`` register cannot be made in metal.
+- Sign-off's mutant draw on the 1.2 sources leaves two survivors in logic that 1.2 does not change: 6, the reset value of ``u_link.fwd_hit_q``, and the control mutant 110, the select of bit 12 of a completion-queue total entry in ``u_egress``. Mutants pass at 96.7% (control 95.0%); no test was added for these two in this release.
+- The memories ship typical Liberty views only, so timing through them, their power and IR drop are estimates.
+- The flow's own ``shift`` sessions leave the flops behind test-enabled clock gates untimed (OpenSTA), and sign-off times ``shift`` in full.
+- Flat timing with a chip was not run. The block leaves +8.0 ps of hold at FF for it.
+
+
+Errata
+------
+
+These faults were found after release 1.1 by reading the RTL against the interface specification.
+Each was first shown by a directed bench case on the 1.1 sources (``runs/errata-1.2.rst``; ``make errata`` runs the cases on 1.1 and 1.2), and the 1.0 RTL shares every one of them.
+You can tell the releases apart by ``REVISION``: 0 in 1.0, 0x0000_0101 in 1.1, 0x0000_0102 in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 20 20
+
+   * - Id
+     - Releases
+     - Fault
+     - Shown by
+     - Workaround
+   * - D1
+     - 1.0, 1.1
+     - With ``PL_CREDIT_LIMIT`` at 0, a context that holds cells stays the drain's candidate, so the aborted completion of a context disabled in mid-read is never sent. When that context is enabled again, its first beat waits at the head of ingress and ``in_ready`` falls for every context. At a non-zero limit the completion waits for the next payload credit.
+     - ``d1_abort`` on 1.1: completion of context 1 not sent after 1,001 cycles, ``in_ready`` low for 997
+     - Disable a context in mid-read only while ``PL_CREDIT_LIMIT`` is not 0, and raise the limit again before you disable one.
+   * - D2
+     - 1.0, 1.1
+     - A write that ``clk_core`` carried out just before a reset of ``clk_core`` alone is acknowledged from levels sampled before the reset cleared it, so the write is lost although ``reg_ack`` rose.
+     - ``d2_replay`` on 1.1: the write lost at 26 of 62 reset positions
+     - Hold ``rst_n`` low for at least 30 ns, as the interface specification asks, so that both domains reset together and no reset of ``clk_core`` alone occurs.
+   * - D3
+     - 1.0, 1.1
+     - ``in_ready`` is high on the edge on which ``clk_core``'s logic enters reset (L+2), so a beat that transfers on that edge is taken and lost.
+     - ``d3_ready`` on 1.1: a beat transferred on edge L+2
+     - Count the beats offered on the edges of a reset as lost, which a reset of the DMA write engine with this block does anyway, or drop ``in_valid`` while ``rst_n`` is low.
+   * - G2
+     - 1.0, 1.1, 1.2
+     - A requester that holds ``reg_req`` three or more ``clk_reg`` edges after it sees ``reg_ack`` can get a second ``reg_ack`` after ``reg_req`` fell, when a short reset of ``clk_core`` alone lands in that time.
+     - unit test ``regs_held`` (``make eco12-unit-misses``), a listed miss on every release
+     - Drop ``reg_req`` on the first ``clk_reg`` edge on which you see ``reg_ack``.
+   * - G3
+     - 1.2
+     - A short reset of ``clk_core`` alone that begins and ends within the ``clk_reg`` cycle in which a slow requester drops ``reg_req`` after a write's ``reg_ack`` is seen too late, and the write is not replayed. Found by reasoning; no run shows it.
+     - none
+     - As for G2, or hold ``rst_n`` low for at least 30 ns.
+
 Release 1.1
 -----------
 
