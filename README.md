@@ -15,7 +15,7 @@ The spare-cell islands are in [doc/spares.png](doc/spares.png) (`make spares-pic
 Release 1.2 is commit 013393a, and it is signed off.
 It is release 1.1's layout with three faults fixed by a metal-only ECO: the drain now passes over a candidate that holds cells while `PL_CREDIT_LIMIT` is 0 (D1), the register port replays a write that a reset of `clk_core` alone cleared after it was acknowledged (D2), and a third `clk_core` reset stage keeps `in_ready` low on every edge on which the logic behind it is in reset (D3); `REVISION` reads 0x0000_0102.
 The fixes rewire 22 of the 1,368 spare cells and two revision ties, with no cell added, removed, moved or resized and the 1.1 fill unchanged.
-The 1.0 and 1.1 RTL, patches and scripts are unchanged: the 1.2 RTL, bench and unit-test changes are `eco/rre-1.2.patch`, which make applies after `eco/rre-1.1.patch` to a copy, the edits are named in `eco/flow12/edit.tcl`, and `signoff/rre_eco12.toml` includes the same limits with a `[frozen]` table against the 1.1 final layout and goals of 0 cells added, removed, moved and resized.
+The 1.0 and 1.1 RTL, patches and flow scripts are unchanged (the floorplan check and the release driver only gained options for 1.2): the 1.2 RTL, bench and unit-test changes are `eco/rre-1.2.patch`, which make applies after `eco/rre-1.1.patch` to a copy, the edits are named in `eco/flow12/edit.tcl`, and `signoff/rre_eco12.toml` includes the same limits with a `[frozen]` table against the 1.1 final layout and goals of 0 cells added, removed, moved and resized.
 The release run `release-1.2` took a clean checkout with an empty build folder and ran `SIGNOFF_RECORD=1 make signoff`: it built the 1.0 layout (final DEF MD5 df944dd4226f5274504b5c0e4e4b7912) and the 1.1 layout (8cd096c2c9cc1d5001e8c81df626b134) as their release runs did, applied the 1.2 ECO in 100 s (final DEF MD5 8c89a7720026a42d9d1965b3753f87a6), built the views and ended with `SIGNOFF PASS rre-1.2: 29 passed` and all 19 steps passing, in 2 h 23 min 47 s ([runs/release-1.2.rst](runs/release-1.2.rst)).
 Each fault was first shown by a directed bench case on the 1.1 sources, and each case passes on 1.2 ([runs/errata-1.2.rst](runs/errata-1.2.rst), `make errata`).
 Its views, targets, changes, open items and the errata of 1.0 and 1.1 are in [doc/release.rst](doc/release.rst).
