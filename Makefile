@@ -213,6 +213,11 @@ include tools/eco12.mk
 include mk/eco12_checks.mk
 include tools/errata.mk
 include tools/fix12.mk
+include mk/rre1g.mk
+-include tools/rre1g.mk
+-include mk/rre1g_trial.mk
+-include tools/rre1g_bench.mk
+-include tools/rre1g_mutants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4

@@ -1,0 +1,23 @@
+# Faster grade rre1g at 1.0 GHz
+
+RRE1G := rre1g
+RRE1G_BUILD ?= $(BUILD)/rre1g
+
+.PHONY: rre1g-rtl-check rre1g-unit rre1g-function
+
+# Hold the grade's RTL to the 1.2 sources until its timing changes begin
+rre1g-rtl-check: $(ECO12_SRC)/.patched
+	@mkdir -p $(RRE1G_BUILD)
+	@if diff -r $(ECO12_SRC)/rtl $(RRE1G)/rtl > $(RRE1G_BUILD)/rtl-check.diff; then \
+	  echo "rre1g-rtl-check: $(RRE1G)/rtl equals the 1.2 sources ($(words $(wildcard $(RRE1G)/rtl/*.sv)) files)"; \
+	else head -n 20 $(RRE1G_BUILD)/rtl-check.diff; \
+	  echo "rre1g-rtl-check: $(RRE1G)/rtl differs from the 1.2 sources ($(RRE1G_BUILD)/rtl-check.diff)"; exit 1; fi
+
+# Unit tests of the grade's sources
+rre1g-unit:
+	$(RRE1G)/tests/unit/run.sh $(abspath $(RRE1G_BUILD))/unit
+
+# Sign-off's function checks on the grade's sources
+rre1g-function:
+	$(SIGNOFF) run signoff/rre1g.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(SIGNOFF_DIR)/rre1g-function
