@@ -21,3 +21,16 @@ rre1g-unit:
 rre1g-function:
 	$(SIGNOFF) run signoff/rre1g.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out $(SIGNOFF_DIR)/rre1g-function
+
+# Run the check on a copy with one changed line; it must fail on that file
+.PHONY: rre1g-rtl-check-case
+rre1g-rtl-check-case: $(ECO12_SRC)/.patched
+	@rm -rf $(RRE1G_BUILD)/rtl-case; mkdir -p $(RRE1G_BUILD)/rtl-case
+	@cp -r $(RRE1G)/rtl $(RRE1G_BUILD)/rtl-case/
+	@sed -i 's/16.h0102/16'"'"'h0103/' $(RRE1G_BUILD)/rtl-case/rtl/rre_revision.sv
+	@if $(MAKE) --no-print-directory rre1g-rtl-check RRE1G=$(RRE1G_BUILD)/rtl-case RRE1G_BUILD=$(RRE1G_BUILD)/rtl-case \
+	    > $(RRE1G_BUILD)/rtl-case/run.log 2>&1; then \
+	  cat $(RRE1G_BUILD)/rtl-case/run.log; echo "rre1g-rtl-check-case: the check passed a changed revision cell"; exit 1; \
+	elif grep -q "rre_revision.sv" $(RRE1G_BUILD)/rtl-case/run.log; then \
+	  grep -m 2 "^[<>]" $(RRE1G_BUILD)/rtl-case/run.log; echo "rre1g-rtl-check-case: the check failed on the changed file, as it must"; \
+	else cat $(RRE1G_BUILD)/rtl-case/run.log; echo "rre1g-rtl-check-case: the check failed without naming the changed file"; exit 1; fi
