@@ -56,3 +56,8 @@ signoff-19,013393a (main build),"sign-off --only structure,frozen,lvs,equiv,goal
 signoff-20,013393a (main build),"sign-off --only slack,electrical,corners,parasitics on the 1.2 layout",+120.4 (sign-off),0,+8.0 (sign-off),,,slack 36 of 36,release-1.2.rst
 ci-52b9bd0,52b9bd0,".ci/run on a clean clone with an empty HOME: 19 of 19 steps, 21 min 37 s",,,,,,,
 release-1.2,013393a,"make signoff from a clean checkout: 1.0 GDS, 1.1 ECO, 1.2 metal-only ECO, views, whole sign-off of 1.2 (SIGNOFF PASS, 29 checks), 19 of 19 steps, 2 h 23 min 47 s",+120.4 (sign-off),0,+8.0 (sign-off),0 (edit route),0,"cells 64,145 (as 1.1), 22 spares used, added/removed/moved/resized 0, nets rerouted 66, power 252.2 mW",release-1.2.rst
+rre1g-base,working tree before 1d55bd7,"sign-off --only lock,design,bench on the 1.2 sources at clk_core 1.0 ns (1.2 bench): lock pass; bench 14 of 16 items, test=regs,seed=8 and test=reset,seed=9 stop at the 2 ms watchdog (review S1); 61 s of runs",,,,,,,rre1g-bench.rst
+s2-rebuild,1d55bd7 (clean clone),"make eco12-final in 6 min 9 s: final DEF MD5 of 1.0 df944dd4, 1.1 8cd096c2, 1.2 8c89a772, equal to the releases (review S2)",,,,,,,rre1g-bench.rst
+s2-rebuild-2,d6912d3 (main build on a new machine),"make eco12-final in 7 min 22 s: final DEF MD5 of 1.0, 1.1 and 1.2 as in s2-rebuild",,,,,,,rre1g-bench.rst
+rre1g-bench-3,working tree after d6912d3 (grade's bench with moving clk_reg phase),"sign-off --only lock,design,bench on rre1g at clk_core 1.0 ns: lock, design, bench 16 of 16 (12 runs), 30 s of runs; bound case (+reg_ppm=0) stops on the search bound (make rre1g-bench-bound-case)",,,,,,,
+rre1g-trial-1,working tree after d6912d3,"make rre1g-trial: 1.2 synthesis at 1.0 GHz, 1.0 floorplan stages, keep-outs over the 1,368 spare cells of 57 islands, scan swap 1.0 s, global placement 8.8 s, scan stitch 1.3 s, detailed placement 6.3 s, clock trees 64.7 s; path report not yet written",,,,,,,

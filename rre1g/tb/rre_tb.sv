@@ -69,10 +69,13 @@ module rre_tb;
   string  test_name = "workload";
   string  release_name = "1.2";
   int     seed = 1;
-  real    core_period = 1.1428;
+  real    core_period = 1.0;
   real    reg_period = 10.0;
+  real    reg_start = 0.0;
+  real    reg_ppm = 0.0;
+  bit     clocks_set = 0;
   real    last_core_rise = 0.0;
-  real    core_step = 1.1428;
+  real    core_step = 1.0;
   real    last_reg_rise = 0.0;
   longint edge_n = 0;
   int     n_ctx = 64;
@@ -225,26 +228,66 @@ module rre_tb;
     .reg_rdata (reg_rdata)
   );
 
+  // Run clk_reg from a source of its own, 40 to 100 ppm off 10 ns and started at a point
+  // of a clk_core period drawn from the seed. The offset keeps the phase between the
+  // clocks moving by at least 0.4 ps a clk_reg cycle, also where 10 ns is a whole number
+  // of clk_core periods (1.0 and 1.25 ns); +reg_ppm and +reg_start_ns set either figure.
+  localparam real REG_NOMINAL = 10.0;
+  localparam int  REG_PPM_LOW = 40;
+  localparam int  REG_PPM_HIGH = 100;
+
+  function automatic logic [31:0] clock_draw(logic [31:0] value);
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
   // Generate the clocks
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
-    forever begin
-      if (shift_clocks) begin
-        @(clk_reg);
-        clk_core = clk_reg;
-      end else begin
-        #(core_period / 2.0);
-        clk_core = ~clk_core;
-      end
-    end
-  end
+    int          clock_seed;
+    logic [31:0] draw;
+    real         half;
+    real         next_ns;
 
-  initial begin
-    #(0.37);
-    forever begin
-      #(reg_period / 2.0);
-      clk_reg = ~clk_reg;
+    // Draw the start of clk_reg within one clk_core period, and its offset, from the seed
+    clock_seed = 1;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", clock_seed));
+    draw = clock_draw(32'(clock_seed) * 32'h2545_F491 + 32'h6A09_E667);
+    reg_start = core_period * real'(draw % 32'd1000) / 1000.0;
+    draw = clock_draw(draw);
+    reg_ppm = real'(REG_PPM_LOW + int'(draw % 32'(REG_PPM_HIGH - REG_PPM_LOW + 1)));
+    if (draw[20]) begin
+      reg_ppm = -reg_ppm;
     end
+    void'($value$plusargs("reg_start_ns=%f", reg_start));
+    void'($value$plusargs("reg_ppm=%f", reg_ppm));
+    reg_period = REG_NOMINAL * (1.0 + reg_ppm * 1.0e-6);
+    clocks_set = 1;
+
+    fork
+      forever begin
+        if (shift_clocks) begin
+          @(clk_reg);
+          clk_core = clk_reg;
+        end else begin
+          #(core_period / 2.0);
+          clk_core = ~clk_core;
+        end
+      end
+
+      // Time each clk_reg edge from the start, so that rounding to 1 ps does not add up
+      begin
+        half = reg_period / 2.0;
+        next_ns = reg_start + half;
+        forever begin
+          #(next_ns - $realtime);
+          clk_reg = ~clk_reg;
+          next_ns = next_ns + half;
+        end
+      end
+    join
   end
 
   // Stop with a verdict
@@ -790,25 +833,88 @@ module rre_tb;
     cycles(6);
   endtask
 
-  // Reset clk_reg alone: a pulse around one clk_reg edge that no clk_core edge samples
-  task automatic reset_reg_only();
-    real reg_edge;
+  // Bound the search for a clk_reg edge clear of clk_core. The offset alone moves the
+  // phase between the clocks a whole clk_core period in this many clk_reg edges; 64 more
+  // cover a ratio of the periods whose phases repeat only after several edges.
+  function automatic int phase_cycle_edges();
+    real drift;
+    drift = reg_period - REG_NOMINAL;
+    drift = (drift < 0.0) ? -drift : drift;
+    if (drift < 1.0e-6) begin
+      return 64;
+    end
+    return 64 + int'(core_period / drift);
+  endfunction
+
+  // Whether a clk_reg edge at this time lies 0.35 ns clear of every clk_core edge
+  function automatic bit reg_edge_clear(real reg_ns);
     real offset;
-    real core_step;
-    bit found;
-    core_step = core_period;
-    found = 0;
-    while (!found) begin
-      @(posedge clk_reg);
-      reg_edge = $realtime + reg_period;
-      offset = reg_edge - last_core_rise;
-      while (offset >= core_step) begin
-        offset = offset - core_step;
+    offset = reg_ns - last_core_rise;
+    offset = offset - core_step * $floor(offset / core_step);
+    return offset > 0.35 && offset < core_step - 0.35;
+  endfunction
+
+  // Wait until one of the next REG_CLEAR_LEAD clk_reg edges is clear of clk_core, and
+  // then at least one in every REG_CLEAR_SPAN up to REG_CLEAR_AHEAD edges. Call it before
+  // a handshake that a reset of clk_reg alone must meet: near a whole-number ratio of
+  // the periods the phase moves by under 1 ps a cycle, and a clear edge can be 2,500
+  // edges away.
+  localparam int REG_CLEAR_LEAD = 3;
+  localparam int REG_CLEAR_SPAN = 10;
+  localparam int REG_CLEAR_AHEAD = 40;
+
+  task automatic wait_reg_clear();
+    real search_ns;
+    int  searched;
+    int  bound;
+    int  gap;
+    bit  ready;
+    bound = phase_cycle_edges() + REG_CLEAR_AHEAD;
+    search_ns = $realtime;
+    searched = 0;
+    ready = 0;
+    while (!ready) begin
+      if (searched == bound) begin
+        fail($sformatf("bench: no clk_reg edges clear of clk_core in the next %0d and then every %0d in %0d clk_reg edges from %0.1f ns (clk_core %0.4f ns, clk_reg %0.6f ns)",
+                       REG_CLEAR_LEAD, REG_CLEAR_SPAN, searched, search_ns, core_step, reg_period));
       end
-      if (offset > 0.35 && offset < core_step - 0.35) begin
-        found = 1;
+      @(posedge clk_reg);
+      searched++;
+      ready = 1;
+      gap = REG_CLEAR_SPAN - REG_CLEAR_LEAD;
+      for (int j = 1; j <= REG_CLEAR_AHEAD && ready; j++) begin
+        gap = reg_edge_clear($realtime + j * reg_period) ? 0 : gap + 1;
+        ready = gap < REG_CLEAR_SPAN;
       end
     end
+    note($sformatf("clk_reg edges clear of clk_core in the next %0d and then every %0d, found in %0d of at most %0d clk_reg edges",
+                   REG_CLEAR_LEAD, REG_CLEAR_SPAN, searched, bound));
+  endtask
+
+  // Reset clk_reg alone: a pulse around one clk_reg edge that no clk_core edge samples
+  task automatic reset_reg_only();
+    real search_ns;
+    real offset;
+    int  searched;
+    int  bound;
+    bit  found;
+    bound = phase_cycle_edges();
+    search_ns = $realtime;
+    searched = 0;
+    found = 0;
+    while (!found) begin
+      if (searched == bound) begin
+        fail($sformatf("bench: no clk_reg edge 0.35 ns clear of clk_core in %0d clk_reg edges from %0.1f ns (clk_core %0.4f ns, clk_reg %0.6f ns), so clk_reg cannot be reset alone",
+                       searched, search_ns, core_step, reg_period));
+      end
+      @(posedge clk_reg);
+      searched++;
+      found = reg_edge_clear($realtime + reg_period);
+    end
+    offset = $realtime + reg_period - last_core_rise;
+    offset = offset - core_step * $floor(offset / core_step);
+    note($sformatf("clk_reg reset alone on a clk_reg edge %0.3f ns after clk_core, found in %0d of at most %0d clk_reg edges", offset,
+                   searched, bound));
     #(reg_period - 0.15);
     rst_n = 1'b0;
     #(0.3);
@@ -868,6 +974,54 @@ module rre_tb;
     covered = count;
   endtask
 
+  // Place a core_pulse on the next clk_core edge that no clk_reg edge blocks. The clk_reg
+  // edges are several clk_core periods apart, so at most one edge in a row is blocked
+  // outside shift mode. Call it between clk_core edges.
+  localparam int PULSE_TRIES = 8;
+
+  task automatic core_pulse_retry(int edges, output int covered);
+    real search_ns;
+    search_ns = $realtime;
+    for (int tries = 1; tries <= PULSE_TRIES; tries++) begin
+      core_pulse(edges, covered);
+      if (covered != 0) begin
+        return;
+      end
+      cycles(1);
+      between_edges();
+    end
+    fail($sformatf("bench: no reset of clk_core alone kept clear of clk_reg in %0d tries from %0.1f ns (clk_core %0.4f ns, clk_reg %0.6f ns)",
+                   PULSE_TRIES, search_ns, core_step, reg_period));
+  endtask
+
+  // Wait for a phase of the register handshake, two clk_reg cycles longer than the
+  // requester waits for an acknowledge, so that its own message comes first
+  task automatic wait_reg_phase(int phase);
+    real search_ns;
+    real bound_ns;
+    search_ns = $realtime;
+    bound_ns = (u_reg.timeout_cycles + 2) * reg_period;
+    while (u_reg.phase != phase) begin
+      if ($realtime - search_ns > bound_ns) begin
+        fail($sformatf("bench: register handshake not in phase %0d within %0.1f ns from %0.1f ns", phase, bound_ns, search_ns));
+      end
+      @(u_reg.phase or posedge clk_reg);
+    end
+  endtask
+
+  // Wait for the next credit return of a class after a release
+  task automatic wait_credit_return(int vc, longint earlier, int limit_cycles = 64);
+    int waited;
+    waited = 0;
+    while (returned[vc] == earlier) begin
+      if (waited == limit_cycles) begin
+        fail($sformatf("bench: no VC %0d credit returned within %0d cycles of a release", vc, limit_cycles));
+      end
+      cycles(1);
+      waited++;
+    end
+  endtask
+
   // Queue a read on a context and return the PSN after it
   function automatic logic [23:0] send_read(int c, logic [23:0] psn, int cells, int packet_beats = 16, logic [6:0] last_bytes = 7'd64);
     return u_transport.source.push_read(7'(c), psn, cells, packet_beats, last_bytes);
@@ -913,7 +1067,17 @@ module rre_tb;
     u_transport.source.seed(next_random());
     u_dma.seed(next_random());
     model.reset_all();
+    wait (clocks_set);
     $display("test %s, seed %0d, clk_core period %0.4f ns, rules of release %s", test_name, seed, core_period, release_name);
+    begin
+      real first_ns;
+      real after_ns;
+      first_ns = reg_start + reg_period / 2.0;
+      after_ns = first_ns - core_period / 2.0;
+      after_ns = after_ns - core_period * $floor(after_ns / core_period);
+      $display("clk_reg period %0.6f ns (%0.0f ppm), first rising edge at %0.3f ns, %0.3f ns after a clk_core edge", reg_period,
+               reg_ppm, first_ns, after_ns);
+    end
 
     // Watchdog
     limit_ns = 2.0e6;

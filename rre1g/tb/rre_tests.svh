@@ -138,9 +138,7 @@ task automatic test_latency();
     earlier = returned[0];
     left = model.cells_of(5);
     release_one_credit(0);
-    while (returned[0] == earlier) begin
-      cycles(1);
-    end
+    wait_credit_return(0, earlier);
     release_edge = last_ret_edge[0];
     while (model.cells_of(5) == left) begin
       cycles(1);
@@ -823,9 +821,7 @@ task automatic test_regs();
     fork
       u_reg.access(1'b1, 8'(CPL_CREDIT_LIMIT), 32'd33, ignored);
       begin
-        while (u_reg.phase != phase) begin
-          #(0.5);
-        end
+        wait_reg_phase(phase);
         reset_both(40.0);
       end
     join
@@ -846,9 +842,7 @@ task automatic test_regs();
   fork
     u_reg.access(1'b0, 8'(PL_CREDIT_LIMIT), 32'd0, value);
     begin
-      while (u_reg.phase != 1) begin
-        #(0.5);
-      end
+      wait_reg_phase(1);
       reset_both(40.0);
     end
   join
@@ -879,9 +873,7 @@ task automatic test_regs();
       u_reg.access(1'b1, 8'(CTX_ENABLE0), 32'h0000_00F0, ignored);
     end
     begin
-      while (u_reg.phase != 1) begin
-        #(0.5);
-      end
+      wait_reg_phase(1);
       reset_core_only();
     end
   join
@@ -895,15 +887,14 @@ task automatic test_regs();
   psn = send_read(5, 24'h55_0000, 200, 16, 7'd9);
   cycles(50);
   limit_hi[1] = 25;
+  wait_reg_clear();
   fork
     begin
       logic [31:0] ignored;
       u_reg.access(1'b1, 8'(CPL_CREDIT_LIMIT), 32'd25, ignored);
     end
     begin
-      while (u_reg.phase != 1) begin
-        #(0.5);
-      end
+      wait_reg_phase(1);
       reset_reg_only();
     end
   join
@@ -913,15 +904,14 @@ task automatic test_regs();
 
   // Reset clk_reg alone while a request is held after its acknowledge
   u_reg.hold_after_ack = 30;
+  wait_reg_clear();
   fork
     begin
       logic [31:0] ignored;
       u_reg.access(1'b0, 8'(PL_CREDIT_LIMIT), 32'd0, value);
     end
     begin
-      while (u_reg.phase != 2) begin
-        #(0.5);
-      end
+      wait_reg_phase(2);
       reset_reg_only();
     end
   join
@@ -1055,6 +1045,7 @@ task automatic test_shift();
   longint shift_in;
   longint shift_out;
   longint shift_edges;
+  longint shift_start;
   real last_rise;
   int saved_capacity [2];
   logic [23:0] psn;
@@ -1094,11 +1085,15 @@ task automatic test_shift();
   cycles(4);
   shift_clocks = 1;
   shift_edges = 0;
+  shift_start = edge_n;
   shift_in = 0;
   shift_out = 0;
   last_rise = $realtime;
   while (shift_edges < 400) begin
     @(posedge clk_core);
+    if (edge_n > shift_start + 800) begin
+      fail($sformatf("bench: %0d clk_core edges of 10 ns in shift mode after %0d edges", shift_edges, edge_n - shift_start));
+    end
     if ($realtime - last_rise > 5.0) begin
       shift_edges++;
     end
@@ -1334,9 +1329,7 @@ task automatic test_d1_abort();
         longint release_edge;
         earlier = returned[0];
         release_one_credit(0);
-        while (returned[0] == earlier) begin
-          cycles(1);
-        end
+        wait_credit_return(0, earlier);
         release_edge = last_ret_edge[0];
         while (model.aborts_owed(aborted) != 0) begin
           cycles(1);
@@ -1545,7 +1538,7 @@ task automatic test_d2_replay();
         end
         begin
           longint target;
-          wait (u_reg.phase == 1);
+          wait_reg_phase(1);
           target = edge_n + k;
           while (edge_n < target) begin
             @(negedge clk_core);
@@ -1662,12 +1655,18 @@ task automatic test_d3_ready();
     longint high;
     longint last_before;
     longint first_after;
+    int waited;
     length = 1 + point % 7;
 
     // Enable context 0 with no beat in flight, then offer a beat on every edge
     u_transport.paused = 1;
+    waited = 0;
     while (in_valid === 1'b1) begin
       cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("bench: the offer before the reset was not taken within 2000 cycles");
+      end
     end
     cycles(8);
     enable_ctx(0, 1);
@@ -1683,14 +1682,7 @@ task automatic test_d3_ready();
     if (point >= 14) begin
       reset_both(40.0);
     end else begin
-      placed = 0;
-      while (placed == 0) begin
-        core_pulse(length, placed);
-        if (placed == 0) begin
-          cycles(1);
-          between_edges();
-        end
-      end
+      core_pulse_retry(length, placed);
       cycles(placed + core_lag + 4);
     end
 
@@ -1747,11 +1739,8 @@ task automatic test_d3_short();
     cycles(pick(300, 900));
 
     // Reset clk_core on one edge
-    placed = 0;
-    while (placed == 0) begin
-      between_edges();
-      core_pulse(1, placed);
-    end
+    between_edges();
+    core_pulse_retry(1, placed);
     cycles(core_lag + 2);
     if (core_high_edge != core_low_edge + 1) begin
       fail($sformatf("bench: the pulse was sampled on edges %0d to %0d", core_low_edge, core_high_edge - 1));
