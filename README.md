@@ -49,6 +49,22 @@ Open:
 - The flow's own timing sessions in `shift` leave the 14,988 flops behind test-enabled clock gates untimed, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (`make shift-clocks`); sign-off times `shift` in full.
 - Flat timing with a chip was not run; the block leaves +8.0 ps of hold at FF for it.
 
+### Faster grade rre1g at 1.0 GHz (work in progress)
+
+The grade is release 1.2's function at `clk_core` 1.0 GHz in the same slot and pins. Its sources are the tree `rre1g/` (RTL, bench with memory models, unit tests), its design JSON `rre1g/design.json`, its constraints `rre1g/constraints/` and its sign-off configuration `signoff/rre1g.toml`, which includes the locked limits `signoff/rre1g.limits.toml`. The 1.0 tree, the patches and the ECO scripts are unchanged, and `make signoff` is still the 1.2 release run.
+
+Closed so far:
+- `rre1g/rtl` equals the 1.2 sources that make builds (`make rre1g-rtl-check`, with `make rre1g-rtl-check-case` failing on a changed copy), commit d6912d3.
+- The 1.0, 1.1 and 1.2 final layouts rebuild with the release DEFs after the grade's tree went in (runs `s2-rebuild` on a clean clone of 1d55bd7 and `s2-rebuild-2`).
+- The grade's bench moves the phase between `clk_reg` and `clk_core` at any ratio (per-seed start, 40 to 100 ppm offset) and bounds every search with a message. Sign-off `--only lock,design,bench` at 1.0 ns passes 16 of 16 items in run `rre1g-bench-3` (working tree of a1bc336), where the 1.2 bench stopped twice at the watchdog (`rre1g-base`). `make rre1g-bench-bound-case` shows a run with no phase drift stopping on the bound.
+- `make rre1g-trial` synthesises the 1.2 RTL at 1.0 GHz and places it with clock trees on the 1.0 floorplan, with keep-outs over the 1.2 spare cells (run `rre1g-trial-1`, commit 76bd293).
+
+Open:
+- The 12 runs at 1.1428 ns and the sweep at 0.9 and 1.25 ns (`make rre1g-bench-sweep`) and the errata cases on the grade's bench (`make rre1g-errata`) were not run yet.
+- Tests for mutants 6, 110 and 101, and sign-off's coverage and mutant checks on the grade, are not done.
+- The trial's path report (failing endpoints by unit pair, the `scan_in` path into the `clk_reg` reset synchroniser, port paths, hold at FF, SLVT share), its record and the closure plan are not written.
+- The grade's findings have no rows in the design review yet.
+
 RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed since); 1.1 and 1.2 change it only through `eco/rre-1.1.patch` and `eco/rre-1.2.patch`. At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6, under the specification's goal of 67,185) and a core of 514.080 x 125.280 um.
 
 ## Targets and measured results
