@@ -36,7 +36,8 @@ Two faults of the bench showed up only at the new periods, and both are fixed:
 Results
 ~~~~~~~
 
-The 12 runs of ``rre1g/design.json`` with poppy (``make rre1g-bench-sweep``, 4 threads, one run at a time):
+The 12 runs of ``rre1g/design.json`` with poppy (``make rre1g-bench-sweep``, 4 threads, one run at a time).
+The wall times are from run ``rre1g-sweep-1`` (working tree of the commit that adds the mutant tests, 48 of 48 in 42 s); an earlier run on another machine, on a tree with the same bench, took 9.3 to 11.7 s a period:
 
 .. list-table::
    :header-rows: 1
@@ -48,19 +49,19 @@ The 12 runs of ``rre1g/design.json`` with poppy (``make rre1g-bench-sweep``, 4 t
    * - 0.9
      - ``credit`` fails (d1_limits)
      - 12 of 12
-     - 11.6 s
+     - 9.4 s
    * - 1.0
      - ``regs`` and ``reset`` stop at the watchdog
      - 12 of 12
-     - 11.1 s
+     - 10.2 s
    * - 1.1428
      - 12 of 12
      - 12 of 12
-     - 11.7 s
+     - 11.4 s
    * - 1.25
      - ``regs`` and ``reset`` stop at the watchdog
      - 12 of 12
-     - 9.3 s
+     - 10.4 s
 
 The 1.2 bench column covers ``regs``, ``reset`` and ``credit`` at each period, and the 12 runs at 1.1428 ns (12.8 s).
 The runs of ``regs`` and ``reset`` also pass at each period with offsets of -100, -40, +40 and +100 ppm and starts at 0, 1/4, 1/2 and 3/4 of a ``clk_core`` period (128 runs).
@@ -85,11 +86,72 @@ Each must end in ``BENCH FAIL`` on its bound's message, and a pass, a time-out o
 
 ``make rre1g-errata`` runs the six directed cases of the 1.2 errata on the grade's bench at its default of 1.0 ns, on the 1.1 RTL and on ``rre1g/rtl``.
 It ends ``errata: 6 of 6 cases held their outcomes``: D1, D2 and D3 fail on 1.1 with the messages of the errata table, and every case passes on the grade's RTL.
-The ten hand mutants of the 1.2 fixes, applied to ``rre1g/rtl``, each fail their bench case on the grade's bench at 1.0 ns (their unit tests were not run here).
+Run ``rre1g-errata-1`` (this commit's tree) gave the same 6 of 6.
+The ten hand mutants of the 1.2 fixes, applied to a copy of ``rre1g/`` (``make fix12-mutants ECO12_SRC=rre1g FIX12_SOURCES= FIX12_DIR=build/rre1g/fix12-mutants``, run ``fix12-rre1g-1``), are each killed by their bench cases at 1.0 ns and their unit tests: 10 of 10 in 5 min 36 s.
+
+Mutants left alive by earlier draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three mutants had survived sign-off's draws: control mutant 110 and mutant 6 of the 1.2 draw, and mutant 101 of the 1.0 draw.
+Each has a hand mutant in ``tests/cases/rre1g_mutant_*.sed`` that makes the same change in the grade's RTL.
+
+- Control 110 inverts the write select of bit 20 of completion-queue entry 12 (``u_egress.cq_total_q``, bit 404 of 512), so that the bit takes every queue write but its own.
+  No run of the 1.2 bench had a byte total of 2^20 or more.
+  The ``credit`` run now queues a one-cell read of context 40 into entry 12, with completions stopped, and a read of 16,385 cells of context 41 behind it, whose byte total sets bit 20 (``test_long_total`` in ``rre1g/tb/rre_tests_extra.svh``).
+  The bench counts the completions since the last reset to bring the queue's write pointer to entry 12, and fails if it is not there.
+  The model then checks both byte totals.
+  The run takes 51 us of simulated time in place of 31 us.
+  ``make rre1g-mutants`` kills the hand mutant: ``bench credit 5: ... context 40 completion: psn 0c000a bytes 1048616 status 0, expected psn 0c000a bytes 40 status 0``.
+  In sign-off's own draw on the grade (run ``rre1g-function5``), control mutant 110 is the same change and ``test=credit,seed=5`` catches it.
+- Mutant 6 sets ``u_link.fwd_hit_q`` to 1 out of reset.
+  Mutant 101 of the 1.0 draw takes the reset off ``u_drain.wb_valid_q``.
+  No run kills either, and the proofs below show that none can: both are unobservable at the ports.
+
+``make rre1g-proofs`` proves each of the two equal to the original at every port by induction, in Yosys's SAT solver (``tests/proofs/prove.sh`` and ``tests/proofs/step.tcl``).
+Both copies are flattened, the memory macros are cut out and each flop becomes a pair of ports.
+One step lets either clock rise or both, from any state of both copies that satisfies a relation, with free inputs.
+The step must give equal ports, equal macro pins on a ``clk_core`` edge (address and data only while enabled) and equal next states of every flop but those that the relation sets free, and the next states must satisfy the relation again.
+The relation of each mutant (``tests/proofs/*.tcl``) gives the states in which the copies may differ:
+
+- Mutant 6: the flag and the write-back head that is captured from it may differ until the next link read.
+  That read is always a walk's first read and reloads the flag from the head alone, and until then every write-back is a dry one.
+- Mutant 101: the flag may stay set after the first reset edge, so the copy without the reset writes back once more.
+  That write-back can only reach a dormant context: no cells, not walked, not busy or aborting, no read in progress, and its next stored beat a fresh one, which reloads the head, PSN and byte total before any walk or completion reads them.
+
+After each proof the script finds a state of the relation in which the copies differ, so that the proof does not hold only because no such state exists.
+A control, the hand mutant of 110 with every flop kept equal, must be refuted.
+Run ``rre1g-proofs-1`` (this commit's tree, one thread) gave ``proved`` for mutants 6 (about 3 min) and 101 (about 12.5 min) and ``refuted`` for the control (about 1 min), in 16 min 15 s.
+
+The proof rests on these assumptions, which it does not check:
+
+- Both copies start in the same state, memory contents included. The base case is not proved.
+- A macro's read data depends only on its pins at ``clk_core`` edges, so equal pins give equal data.
+- Undriven values are taken as 0. The flattened netlists hold no latches.
+- No input is constrained, so the proof covers inputs that the interface specification forbids.
+
+Sign-off on the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rre1g.toml -j 6 --only lock,design,bench,coverage,mutants`` (run ``rre1g-function5``, this commit's tree) ends ``SIGNOFF PARTIAL``, which is the verdict that any ``--only`` run gives, with all five checks passing:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  coverage     3 of 3 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 29 s
+    PASS  mutants      2 of 2 items passed, 160 s
+            note: survivor 6 (all): rre1g/rtl/rre_link.sv:116: bit 0 of a constant inverted in 'fwd_hit_q <= 1'b0;', in the logic of u_link.fwd_hit_q
+
+Coverage is 100% of lines (676 of 676) and of branches (294 of 294).
+Mutants: 29 of 30 caught (96.7%, at least 85), control 20 of 20 (at least 70) with one more proved equivalent by sign-off.
+The survivor is mutant 6, proved unobservable above.
+Mutant 101 of the 1.0 draw was not in this draw.
+The workload figures are those of 1.2: 0.999 cells a cycle in, 0.985 out, read latency 4, end-to-end latency 7.
 
 Not checked
 ~~~~~~~~~~~
 
 - The bound of the search is shown to hold by reasoning and by the runs above, not proved for every ratio of the periods.
 - Offsets under 40 ppm, other seeds of the tests other than ``regs`` and ``reset``, and the errata cases at periods other than 1.0 ns were not run.
-- Sign-off's ``gatesim``, ``coverage`` and ``mutants`` were not run on the grade's bench.
+- Sign-off's ``gatesim`` was not run on the grade's bench; it needs the grade's layout.

@@ -1,5 +1,7 @@
 // Read response engine tests
 
+`include "rre_tests_extra.svh"
+
 // Sustained workload at the full-rate credit minimum, then one credit below
 task automatic test_workload();
   int return_latency;
@@ -481,6 +483,9 @@ task automatic test_credit();
   reg_expect(PL_OUTSTANDING, 32'd0, "nothing outstanding with a limit of 0");
   set_limits(16, 16);
   drain("credit");
+
+  // Long read queued behind a short one
+  test_long_total(40, 41);
 
   // Aborts with payload credit stopped or short, and two contexts short of credit
   test_d1_abort();
@@ -1410,7 +1415,13 @@ task automatic test_d1_limits();
     run_ctx = -1;
     worst = 0;
     waited = 0;
-    set_limits(limit, 16);
+
+    // Follow the beats while the limits are written. The two writes take tens of
+    // clk_core cycles, more at a shorter period, and beats counted only after them
+    // would fall into one count as if sent in a row.
+    fork
+      set_limits(limit, 16);
+    join_none
     while (model.cells_of(contexts[0]) != 0 || model.cells_of(contexts[1]) != 0) begin
       int held [2];
       for (int k = 0; k < 2; k++) begin
