@@ -271,7 +271,8 @@ unit:
 # CI: every step runs; .ci/run counts the steps that pass and fail
 CI_STEPS := function eco-function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases eco-unit revision-check-cases revision-mutants \
   eco12-function eco12-unit eco12-unit-misses eco12-xcheck errata fix12-mutants \
-  rre1g-rtl-check rre1g-rtl-check-case rre1g-function rre1g-bench-bound-case rre1g-bench-sweep rre1g-errata rre1g-mutants
+  rre1g-rtl-check rre1g-rtl-check-case rre1g-function rre1g-bench-bound-case rre1g-bench-sweep rre1g-errata rre1g-mutants \
+  rre1g-paths-cases
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
