@@ -136,4 +136,6 @@ rre1g-trial-baseline: $(PNR_BUILD)/8_cts.odb scripts/rre1g_paths.tcl scripts/rre
 	  || { grep '^rre1g_paths' $(RRE1G_BASELINE_REPORTS)/paths_func_SS.log | tail -n 5; exit 1; }
 	tclsh scripts/rre1g_groups.tcl $(RRE1G_BASELINE_REPORTS)/paths_func_SS.failing.rpt \
 	  $(RRE1G_BASELINE_REPORTS)/paths_func_SS.txt > $(RRE1G_BASELINE_REPORTS)/groups_func_SS.txt
-	@cat $(RRE1G_BASELINE_REPORTS)/paths_func_SS.txt $(RRE1G_BASELINE_REPORTS)/groups_func_SS.txt
+	tclsh scripts/slvt_share.tcl $(PNR_BUILD)/8_cts.v > $(RRE1G_BASELINE_REPORTS)/slvt_share.txt
+	@cat $(RRE1G_BASELINE_REPORTS)/paths_func_SS.txt $(RRE1G_BASELINE_REPORTS)/groups_func_SS.txt \
+	  $(RRE1G_BASELINE_REPORTS)/slvt_share.txt

@@ -94,6 +94,30 @@ proc path_cells {path_end} {
   return [dict size $cells]
 }
 
+# Threshold voltages of a path's data-path cells, as "L n R n SL n"
+proc path_vts {path_end} {
+  set skip [list ""]
+  foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    lappend skip [get_full_name [$pin instance]]
+  }
+  set cells [dict create]
+  foreach point [get_property $path_end points] {
+    set inst [[get_property $point pin] instance]
+    set name [get_full_name $inst]
+    if {$name ni $skip} {
+      dict set cells $name [get_property $inst ref_name]
+    }
+  }
+  set count [dict create L 0 R 0 SL 0]
+  dict for {name ref} $cells {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $ref -> vt]} {
+      fail "cell $name of a path has master $ref, of no known threshold voltage"
+    }
+    dict incr count $vt
+  }
+  return "L [dict get $count L] R [dict get $count R] SL [dict get $count SL]"
+}
+
 # Arrival and required time of a reported path
 proc report_times {text} {
   if {![regexp {(-?[\d.]+)\s+data arrival time} $text -> arrival]
@@ -177,6 +201,20 @@ if {$check eq "setup"} {
       append row " gates [gated_units [get_full_name $end_inst]]"
     }
     lappend rows $row
+    # The first path of a unit pair is its worst, since the paths come worst first
+    set start_name [get_full_name [get_property $path_end startpoint]]
+    set start_unit [expr {[string first / $start_name] < 0 ? "ports" : [unit_of_instance $start_name]}]
+    set end_name [get_full_name $end_pin]
+    set end_unit [expr {[string first / $end_name] < 0 ? "ports" : [unit_of_instance $end_name]}]
+    if {[string match "* gates *" $row]} {
+      set end_unit "[lindex $row end](gate)"
+    }
+    set pair "$start_unit $end_unit"
+    if {![info exists pair_worst($pair)]} {
+      set pair_worst($pair) [list [get_property $path_end startpoint] $end_pin $slack [path_cells $path_end] \
+        [path_vts $path_end]]
+      lappend pair_order $pair
+    }
   }
   set worst_all [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $worst_all] == 0} {
@@ -198,6 +236,21 @@ if {$check eq "setup"} {
   close $fh
   report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {fanout} -digits 1 \
     > $out.worst.rpt
+
+  # Worst path of each unit pair in full, with its cells' threshold voltages
+  set fh [open $out.pairs.rpt w]
+  puts $fh "# Worst failing setup path of each unit pair of $mode at $corner"
+  if {[info exists pair_order]} {
+    foreach pair $pair_order {
+      lassign $pair_worst($pair) from to slack cells vts
+      puts $fh [format "pair %s slack %.2f cells %d vt %s" $pair $slack $cells $vts]
+      puts $summary [format "pair %s slack %.2f cells %d vt %s" $pair $slack $cells $vts]
+      sta::redirect_string_begin
+      report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {fanout} -digits 1
+      puts $fh [sta::redirect_string_end]
+    }
+  }
+  close $fh
 
   # Port paths against their budgets, as the SDC states them
   set port_groups [list \
