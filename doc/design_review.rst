@@ -373,3 +373,71 @@ The run record is ``runs/release-1.2.rst``.
      - medium
      - Bits 0 and 1, which change in opposite directions and lie a row apart, exchange their ties, so every tie keeps one load.
      - sign-off ``frozen`` and ``goals`` on the 1.2 layout; ``make revision12-check``
+
+Findings of the 1.0 GHz grade
+-----------------------------
+
+The grade runs the 1.2 function at ``clk_core`` 1.0 GHz in the same slot and pins.
+Rows S1 to S5 are the faults found in the plan of the grade before work began.
+Rows R1 to R5 came up while its tree, bench and trial placement were built.
+The run records are "Bench of the 1.0 GHz grade" and "Trial placement of the 1.0 GHz grade" under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The 1.2 bench hangs at 1.0 GHz: ``clk_reg`` at exactly ten ``clk_core`` periods rises 0.87 ns after a ``clk_core`` edge every time, so the search for a ``clk_reg`` edge 0.35 ns clear of ``clk_core`` never ends. ``regs`` seed 8 and ``reset`` seed 9 stopped at the 2 ms watchdog (run ``rre1g-base``, bench 14 of 16).
+     - high
+     - The grade's bench starts ``clk_reg`` at a per-seed phase and runs it 40 to 100 ppm off 10 ns, so the phase moves at any ratio; every search and wait is bounded and fails with a message.
+     - Sign-off bench 16 of 16 at 1.0 ns (``rre1g-bench-3``, ``rre1g-function5``); ``make rre1g-bench-sweep`` 48 of 48 at 0.9, 1.0, 1.1428 and 1.25 ns (``rre1g-sweep-1``); ``make rre1g-bench-bound-case``, 2 of 2 runs with no drift stop on their bound
+   * - S2
+     - Moving the main line to the grade breaks the rebuild of 1.0, 1.1 and 1.2, and a shared SDC or design JSON at 1.0 GHz would time the 875 MHz layouts at 1.0 GHz.
+     - high
+     - The grade is a tree of its own (``rre1g/``) with its own design JSON, SDC and sign-off configuration; the 1.0 tree, the patches and the ECO scripts are unchanged.
+     - ``s2-rebuild``, ``s2-rebuild-2`` and ``s2-rebuild-3`` (``make eco12-final``; final DEF MD5s of 1.0, 1.1 and 1.2 equal to the releases); ``make rre1g-rtl-check`` and its failing case; CI's 1.0 steps
+   * - S3
+     - ``scan_in`` into the ``clk_reg`` reset synchroniser fails in ``func`` at 1.0 GHz: the input budget counts from the registers' clock arrival and the crossing is bounded to one ``clk_core`` period without the capture latency (estimate -18 ps).
+     - medium
+     - In the closure plan: the ``func`` budget of ``scan_in``, which nothing drives in ``func``, counts from the port's clock edge; no chain starts on a synchroniser if that is not enough. Not applied in part 1.
+     - Trial ``rre1g-trial-2``: the path into ``u_reset_reg.u_sync.meta_q`` (chain 15) passes at +41.76 ps, since the flop lies beside its pin's buffer; the same class fails on other chains (R5)
+   * - S4
+     - Equivalence cannot prove a change that moves registers, such as computing the pick's select a cycle early.
+     - medium
+     - The closure plan prefers changes that keep every register and its next state, proved by ``equiv`` and ``rtl`` against the synthesised 1.2 sources; a register-moving change goes under ``[[retimed]]``, said to be unproved, and only where nothing else closes.
+     - The trial's pick group (-16.14 ps, 13 of 18 cells LVT or RVT) and link-gate group (restructure with the same registers) need no register moved; ``[[retimed]]`` starts empty. The proofs come with the changes in part 2
+   * - S5
+     - If sign-off read a locked pending row ``*`` as a project key, a first layout that misses setup could list nothing and end in FAIL, not OPEN.
+     - medium
+     - The grade's locked limits as delivered hold no pending row, so the case does not arise in them; the grade's configuration lists none.
+     - Sign-off ``lock`` 2 of 2 on the grade (``rre1g-function5``). A layout run that misses a target was not made in part 1
+   * - R1
+     - The first bench waited for the register port's handshake phase in a ``join_none`` process, and every run crashed under Verilator with a null pointer (run ``rre1g-bench-1``).
+     - medium
+     - The wait is a bounded loop in the calling process.
+     - Sign-off bench at 1.0 ns (``rre1g-bench-3``, ``rre1g-function5``)
+   * - R2
+     - With a slow phase drift, a reset of ``clk_reg`` alone landed after a held request had ended: at ``+reg_start_ns=0.2`` and 1.0 ns the search took 1,556 edges and ``regs`` failed (``read held through a reset of clk_reg alone: 1 acknowledges, data 12``).
+     - medium
+     - The two handshakes of ``regs`` that such a reset must meet start only once a clear ``clk_reg`` edge lies within the next 3 and then one in every 10 up to 40 edges ahead (``wait_reg_clear``, bounded).
+     - ``regs`` and ``reset`` at four periods with offsets of -100 to +100 ppm and four starts (128 runs, recorded in the bench record); the sweep
+   * - R3
+     - ``d1_limits`` counted payload beats only after both limit writes had ended, and counted the beats sent during the writes as one run: at 0.9 ns ``credit`` failed with the 1.2 bench as well (``context 21 sent 68 payload beats in a row``).
+     - low
+     - The case follows the beats while the limits are written; a drain that passes over a candidate at every limit still fails it (65 beats at limit 2).
+     - ``make rre1g-bench-sweep`` at 0.9 ns; ``make rre1g-errata`` 6 of 6 (``rre1g-errata-1``)
+   * - R4
+     - Mutants 6 (reset value of ``u_link.fwd_hit_q``) and 101 of the 1.0 draw (no reset on ``u_drain.wb_valid_q``) survive every run, and control 110 (a select bit of completion-queue total entry 12) survived the 1.2 draw, since no read had a byte total of 2^20.
+     - low
+     - The ``credit`` run queues a read whose byte total sets bit 20 behind a one-cell read in entry 12. Mutants 6 and 101 are proved unobservable at every port by induction, with their relations and assumptions stated.
+     - ``make rre1g-mutants`` (110 killed); ``make rre1g-proofs`` (6 and 101 proved, the control refuted); sign-off ``mutants`` on the grade, control 110 caught by ``credit`` seed 5 (``rre1g-function5``)
+   * - R5
+     - Beyond S3: 8 of the 32 chains begin on ``clk_reg`` flops (``u_regs.reg_rdata_q``, ``u_regs.req_wdata_q``, a spare flop), and their ``scan_in`` paths in ``func`` fail by up to 143.98 ps, where they passed at 875 MHz by +43.51 ps; a slew buffer of 103.5 ps on the worst.
+     - medium
+     - The same fix as S3, for every ``scan_in`` path in ``func`` (closure plan, groups 1 and 3).
+     - Trial report's ``scan_in`` group (``rre1g-trial-2``); its grouping cases (``make rre1g-paths-cases``)

@@ -353,3 +353,70 @@ Sign-off's ``[frozen]`` table for 1.2 bounds the rerouted nets.
 The edits rewire 61 nets.
 Hold repair may take up to 20 spare delay cells, two nets each, and the router moves about half a neighbour for each net that it routes (1.1: 1,232 nets rerouted for 818 routed).
 So the bound is (61 + 40) x 1.5, or 151 nets.
+
+Closure plan of the 1.0 GHz grade
+---------------------------------
+
+The grade runs the 1.2 function at ``clk_core`` 1.0 GHz in the same slot, with the same pins, pin order and outline.
+This plan follows from the trial placement of the 1.2 RTL at 1.0 GHz (run ``rre1g-trial-2``, recorded in the run record "Trial placement of the 1.0 GHz grade").
+That trial ran the 1.0 flow unchanged up to the clock trees, with no repair, and found 42 failing setup endpoints at SS in ``func`` (worst -143.98 ps, total -1,470.0 ps) in five unit pairs.
+At the same stage 1.0 at 875 MHz had 9 endpoints (worst -12.10 ps), all in the second group below.
+
+Changes are preferred in this order:
+
+1. Constraints that the project owns, each with its reason.
+2. Logic restructured between the same registers, so that every register keeps its next-state function.
+   Each such change is proved by sign-off's ``equiv`` and ``rtl`` against the synthesised 1.2 sources (design review, S4).
+3. Clock tree, placement and floorplan settings.
+4. Threshold voltage and sizing, by the flow's repair, within the SLVT limit of 32% (the trial has 6.07%).
+5. Registers moved, listed under ``[[retimed]]``.
+   Such a change is not proved: sign-off checks it by random runs only.
+   It is used only for a group that nothing above closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Group (trial)
+     - Needs
+     - Fix
+     - Check
+   * - 1 and 3: ``scan_in`` to the SI pins of the ``clk_reg`` flops that begin 8 chains, 8 endpoints, worst -143.98 ps
+     - constraints
+     - In ``func`` the chip holds ``scan_in`` still and ``scan_en`` is 0, so no data crosses here.
+       The ``func`` budget of ``scan_in`` is the project's own: 400 ps counted from the ``clk_core`` edge at the port, not from the registers' mean arrival, so that the paths stay bounded without taking the 494 ps of clock latency twice.
+       The ``shift`` budget stays as it is.
+       No chain starts on a synchroniser if the path into ``u_reset_reg.u_sync.meta_q`` still fails after that.
+     - The trial report's ``scan_in`` group and the S3 line; sign-off ``sdc``, ``constrained`` and ``slack``.
+   * - 2: ``u_ctx`` to the enables of the clock gates of the link's write buffers (``u_link.g_bank[*].entry_q``, ``index_q``), 32 endpoints, worst -47.95 ps, 19 to 20 cells
+     - restructure, then clock
+     - The enable is the link write ``push && !empty``, and ``empty`` takes the drain's pop of the same cycle.
+       The gate takes an early superset of it (the push into a context whose count was not 0, without the pop), and the exact write condition becomes a hold mux on the registers' D input.
+       Every register keeps its next-state function, and the late term then ends at a register, clocked about 130 ps after the gate, with about 40 ps less setup.
+       Vt can't help, since all 19 cells of the worst path are SLVT.
+       If the group is still short, the tree builder places the link's gates nearer the leaves, so that they are clocked closer to their registers.
+     - ``equiv`` and ``rtl`` against the synthesised 1.2 sources; the trial report's group 2.
+   * - 4: the drain's pick loop, ``cand_hot_q`` to ``cand_hot_q``, 1 endpoint, -16.14 ps, 18 cells
+     - Vt and sizing, then restructure
+     - The worst path has 9 LVT and 4 RVT cells, an INVx1 with 10 loads and an AND3x1 of 89.9 ps: the flow's repair should close it.
+       If it can't, ``pick_after`` becomes a parallel-prefix pick between the same registers.
+       Computing the select a cycle early (the S4 case) moves registers, so it is the last resort and goes under ``[[retimed]]``.
+     - ``equiv`` and ``rtl`` for a restructure; slack after repair.
+   * - 5: the candidate's count into ``u_egress.cpl_out_q``, 1 endpoint, -1.91 ps, 19 cells
+     - Vt and sizing
+     - The flow's repair: 11 of the 19 cells are LVT.
+     - Slack after repair.
+   * - Hold at FF: worst -60.05 ps, 1,789 endpoints below 0 in ``func`` and 604 in ``shift``, before repair
+     - hold repair
+     - The flow's hold repair to the grade's goal of +6 ps at FF in both modes, as in 1.0.
+       The worst class is the ingress inputs with a minimum input delay of 0.
+     - Sign-off ``slack`` and the hold goal of ``signoff/rre1g.toml``.
+   * - Ports
+     - none
+     - Every budget of the specification is met at the trial.
+       The least margin is on the credit returns (+146.19 ps, against +204.73 ps at 875 MHz).
+     - Sign-off ``slack``, ``sdc`` and ``constrained``.
+
+No group needs registers moved on the trial's figures, so ``[[retimed]]`` starts empty.
+The floorplan, the macro places and the spare islands stay as in 1.2; the trial gives no reason to move them.
+Ideas are judged at placement or global route, with the trial report, before detailed routing.

@@ -61,3 +61,15 @@ s2-rebuild,1d55bd7 (clean clone),"make eco12-final in 6 min 9 s: final DEF MD5 o
 s2-rebuild-2,d6912d3 (main build on a new machine),"make eco12-final in 7 min 22 s: final DEF MD5 of 1.0, 1.1 and 1.2 as in s2-rebuild",,,,,,,rre1g-bench.rst
 rre1g-bench-3,working tree after d6912d3 (grade's bench with moving clk_reg phase),"sign-off --only lock,design,bench on rre1g at clk_core 1.0 ns: lock, design, bench 16 of 16 (12 runs), 30 s of runs; bound case (+reg_ppm=0) stops on the search bound (make rre1g-bench-bound-case)",,,,,,,
 rre1g-trial-1,working tree after d6912d3,"make rre1g-trial: 1.2 synthesis at 1.0 GHz, 1.0 floorplan stages, keep-outs over the 1,368 spare cells of 57 islands, scan swap 1.0 s, global placement 8.8 s, scan stitch 1.3 s, detailed placement 6.3 s, clock trees 64.7 s; path report not yet written",,,,,,,
+s2-rebuild-3,working tree of 7cfcc72 (main build on a new machine),"make eco12-final in about 7 min: final DEF MD5 of 1.0 df944dd4, 1.1 8cd096c2, 1.2 8c89a772, equal to the releases (review S2)",,,,,,,rre1g-bench.rst
+rre1g-function5,working tree of 9ed0387,"signoff run signoff/rre1g.toml -j 6 --only lock,design,bench,coverage,mutants: all five pass (SIGNOFF PARTIAL, as any --only run); coverage lines 676 of 676, branches 294 of 294; mutants 29 of 30 (survivor 6), control 20 of 20 (110 caught by credit seed 5); workload 0.999 / 0.985, latency 4 and 7",,,,,,,rre1g-bench.rst
+rre1g-sweep-1,working tree of 9ed0387,"make rre1g-bench-sweep: 48 of 48 at 0.9, 1.0, 1.1428 and 1.25 ns in 42 s (9.4, 10.2, 11.4, 10.4 s a period)",,,,,,,rre1g-bench.rst
+rre1g-errata-1,working tree of 9ed0387,"make rre1g-errata: 6 of 6 cases held their outcomes (D1 to D3 fail on 1.1, all pass on the grade)",,,,,,,rre1g-bench.rst
+fix12-rre1g-1,working tree of 9ed0387,"make fix12-mutants ECO12_SRC=rre1g FIX12_SOURCES=: the ten hand mutants of the 1.2 fixes on the grade, 10 of 10 killed by bench cases and unit tests, 5 min 36 s",,,,,,,rre1g-bench.rst
+rre1g-mutants-3,working tree of 9ed0387,"make rre1g-mutants: hand mutant of control 110 killed by credit seed 5; mutants 6 and 101 left to the proofs",,,,,,,rre1g-bench.rst
+rre1g-proofs-1,working tree of 9ed0387,"make rre1g-proofs (one thread): mutant 6 proved (about 3 min), mutant 101 proved (about 12.5 min), control refuted (about 1 min); 16 min 15 s",,,,,,,rre1g-bench.rst
+rre1g-trial-2,6bda610,"make rre1g-synth rre1g-trial rre1g-trial-report: 1.2 synthesis at 1,000 ps (50,768 cells, 17,373 registers), 1.0 stages to clock trees with the 1.2 spare cells, no repair; 42 failing endpoints in 5 unit pairs; SLVT 6.07%; S3 path +41.76 ps; shift hold -60.35 ps",-143.98 (placement estimate),-1470.0,-60.05 (before hold repair),,,"cells 50,768 after synthesis, 32,977.4 um2",rre1g-trial.rst
+rre1g-trial-report-3,2619493 (checkpoint of rre1g-trial-2),"make rre1g-trial-report again: worst path of each unit pair with its cells' threshold voltages; other figures as rre1g-trial-2",-143.98 (placement estimate),-1470.0,-60.05 (before hold repair),,,,rre1g-trial.rst
+rre1g-baseline-2,2619493,"make rre1g-trial-baseline: the same setup report on the 1.0 clock-tree checkpoint at 875 MHz: 9 failing endpoints, one unit pair (u_ctx to the link's clock gates); SLVT 4.73%",-12.10 (placement estimate),-63.88,,,,,rre1g-trial.rst
+rre1g-trial-repro-1,2619493 (second build folder),"make rre1g-trial into an empty build folder: synthesised netlist and every stage DEF (floorplan to clock trees) with the MD5s of rre1g-trial-2; clock-tree DEF 18bfd616",,,,,,,rre1g-trial.rst
+ci-rre1g-1,6bda610 (clean clone, empty HOME),".ci/run: 27 of 27 steps passed in 19 min 29 s (1.0, 1.1 and 1.2 steps as before, with the grade RTL check and its case, sign-off lock/design/bench on rre1g, bound case, sweep, errata, mutant and grouping cases)",,,,,,,

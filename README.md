@@ -53,17 +53,21 @@ Open:
 
 The grade is release 1.2's function at `clk_core` 1.0 GHz in the same slot and pins. Its sources are the tree `rre1g/` (RTL, bench with memory models, unit tests), its design JSON `rre1g/design.json`, its constraints `rre1g/constraints/` and its sign-off configuration `signoff/rre1g.toml`, which includes the locked limits `signoff/rre1g.limits.toml`. The 1.0 tree, the patches and the ECO scripts are unchanged, and `make signoff` is still the 1.2 release run.
 
-Closed so far:
+Closed so far (figures from the runs named, on the commits named; records in [runs/rre1g-bench.rst](runs/rre1g-bench.rst) and [runs/rre1g-trial.rst](runs/rre1g-trial.rst)):
 - `rre1g/rtl` equals the 1.2 sources that make builds (`make rre1g-rtl-check`, with `make rre1g-rtl-check-case` failing on a changed copy), commit d6912d3.
-- The 1.0, 1.1 and 1.2 final layouts rebuild with the release DEFs after the grade's tree went in (runs `s2-rebuild` on a clean clone of 1d55bd7 and `s2-rebuild-2`).
-- The grade's bench moves the phase between `clk_reg` and `clk_core` at any ratio (per-seed start, 40 to 100 ppm offset) and bounds every search with a message. Sign-off `--only lock,design,bench` at 1.0 ns passes 16 of 16 items in run `rre1g-bench-3` (working tree of a1bc336), where the 1.2 bench stopped twice at the watchdog (`rre1g-base`). `make rre1g-bench-bound-case` shows a run with no phase drift stopping on the bound.
-- `make rre1g-trial` synthesises the 1.2 RTL at 1.0 GHz and places it with clock trees on the 1.0 floorplan, with keep-outs over the 1.2 spare cells (run `rre1g-trial-1`, commit 76bd293).
+- The 1.0, 1.1 and 1.2 final layouts rebuild with the release DEFs after the grade's tree went in (runs `s2-rebuild` on a clean clone of 1d55bd7, `s2-rebuild-2` and `s2-rebuild-3`).
+- The grade's bench moves the phase between `clk_reg` and `clk_core` at any ratio (per-seed start, 40 to 100 ppm offset) and bounds every search with a message. The 12 runs pass at 0.9, 1.0, 1.1428 and 1.25 ns, 48 of 48 (`make rre1g-bench-sweep`, run `rre1g-sweep-1`, commit 9ed0387), where the 1.2 bench stopped twice at the watchdog at 1.0 ns (`rre1g-base`). `make rre1g-bench-bound-case` shows two runs with no phase drift stopping on their bound. The errata cases D1 to D3 fail on 1.1 and pass on the grade, 6 of 6 (`make rre1g-errata`, `rre1g-errata-1`).
+- Mutants: the `credit` run now kills control mutant 110 of the 1.2 draw (`make rre1g-mutants`); mutants 6 (1.2 draw) and 101 (1.0 draw) are proved unobservable at every port by induction (`make rre1g-proofs`, run `rre1g-proofs-1`, 16 min 15 s, with a control that must be refuted). The proof's assumptions are listed in the bench record.
+- `signoff run signoff/rre1g.toml --only lock,design,bench,coverage,mutants` passes all five checks (run `rre1g-function5`, tree of 9ed0387): coverage 100% of lines and branches, mutants 29 of 30 (survivor 6, proved unobservable), control 20 of 20.
+- Trial placement at 1.0 GHz (`make rre1g-synth rre1g-trial rre1g-trial-report`, run `rre1g-trial-2`, commit 6bda610, 1.0 flow unchanged, 1.2 spare cells placed as in 1.2, up to the clock trees with no repair): setup at SS in `func` -143.98 ps worst, -1,470.0 ps total, 42 failing endpoints in five unit pairs (1.0 at 875 MHz at the same stage: -12.10 ps, 9 endpoints, `rre1g-trial-baseline`); every port budget of the specification met, `scan_in` in `func` not; the path into the `clk_reg` reset synchroniser +41.76 ps; hold at FF -60.05 ps before repair; SLVT 6.07%. A second run into an empty build folder gave the same netlist and stage DEFs byte for byte (`rre1g-trial-repro-1`). Picture: [doc/rre1g_trial.png](doc/rre1g_trial.png).
+- The closure plan that follows from the trial's groups is in [doc/plan.rst](doc/plan.rst), section "Closure plan of the 1.0 GHz grade"; the review rows S1 to S5 and R1 to R5 are in [doc/design_review.rst](doc/design_review.rst), section "Findings of the 1.0 GHz grade".
+- CI runs the grade's RTL check and its case, sign-off lock, design and bench on the grade, the bound case, the sweep, the errata cases, the mutant test and the grouping cases. `.ci/run` on a clean clone of 6bda610 with an empty HOME passed 27 of 27 steps in 19 min 29 s (run `ci-rre1g-1`), against the aim of 20 minutes.
 
 Open:
-- The 12 runs at 1.1428 ns and the sweep at 0.9 and 1.25 ns (`make rre1g-bench-sweep`) and the errata cases on the grade's bench (`make rre1g-errata`) were not run yet.
-- Tests for mutants 6, 110 and 101, and sign-off's coverage and mutant checks on the grade, are not done.
-- The trial's path report (failing endpoints by unit pair, the `scan_in` path into the `clk_reg` reset synchroniser, port paths, hold at FF, SLVT share), its record and the closure plan are not written.
-- The grade's findings have no rows in the design review yet.
+- No change for timing has been made: the grade does not meet 1.0 GHz yet, and has no routed layout, sign-off run or release. The closure plan's fixes (the `func` budget of `scan_in`, the link clock-gate enable, Vt and repair, hold repair) are the next work.
+- The proofs of mutants 6 and 101 assume the same start state for both copies, memories included, macro reads that depend only on the pins at `clk_core` edges, and undriven values as 0; they do not prove the base case. They are not in CI (16 minutes on one thread).
+- `make rre1g-unit` is not in CI: its tests and RTL equal the 1.2 ones that CI's `eco12-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33, in the main build).
+- Sign-off's `gatesim` and every layout check wait for the grade's layout.
 
 RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed since); 1.1 and 1.2 change it only through `eco/rre-1.1.patch` and `eco/rre-1.2.patch`. At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6, under the specification's goal of 67,185) and a core of 514.080 x 125.280 um.
 
@@ -112,6 +116,9 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make signoff-1.1` | the release run of 1.1 as `release-1.1` ran it: `signoff/rre_eco.toml` into `build/eco/signoff-release/` and the 18 project steps on `build/eco/final/` |
 | `make eco12-src eco12-synth eco12` | the 1.2 sources (`eco/rre-1.2.patch` after `eco/rre-1.1.patch` on a copy in `build/eco12/src/`), their synthesis with the 1.2 revision cell, and the metal-only stages on the 1.1 final checkpoint: named edits (`m1_edit`), route of the edited nets (`m2_route`), whole-layout timing and hold repair on spare delay cells (`m3_hold`), final files with the 1.1 fill (`m4_final`) in `build/eco12/final/` |
 | `make eco12-equiv eco12-function eco12-unit eco12-unit-misses eco12-xcheck errata fix12-mutants revision12-check eco12-picture` | sign-off's equivalence on the edit checkpoint, sign-off's lock, design and bench checks on 1.2, the 1.2 unit tests, the listed miss, the four-state check and its case, the directed cases on 1.1 and 1.2, ten hand mutants of the fixes, the revision check at 0x0102, and the pictures of the used spares |
+| `make rre1g-rtl-check rre1g-rtl-check-case rre1g-unit rre1g-function` | the grade's RTL held to the 1.2 sources (and the check failing on a changed copy), its unit tests, and sign-off's lock, design and bench checks on `signoff/rre1g.toml` |
+| `make rre1g-bench-sweep rre1g-bench-bound-case rre1g-errata rre1g-mutants rre1g-proofs` | the grade's 12 bench runs at 0.9, 1.0, 1.1428 and 1.25 ns; the runs that must stop on a search bound; the errata cases on 1.1 and the grade; the hand mutant that the bench must kill; the induction proofs of the two mutants that no port shows, with a control that must be refuted (16 min on one thread) |
+| `make rre1g-synth rre1g-trial rre1g-trial-report rre1g-trial-baseline rre1g-trial-picture rre1g-paths-cases` | the trial of the grade at 1.0 GHz: synthesis, the 1.0 stages to clock trees with the 1.2 spare cells, the path report (setup at SS in `func` by unit pair, ports, the `scan_in` path into the `clk_reg` synchroniser, hold at FF in both modes, SLVT share), the same setup report on the 1.0 clock-tree checkpoint, the picture, and the grouping on its deliberately wrong reports |
 | `make signoff-1.0` | the release run of 1.0 as `release-1.0` ran it: every stage, `signoff/rre.toml` into `build/signoff-release/` and the 16 project steps on `build/final/` |
 | `make eco-src eco-synth eco` | the 1.1 sources (`eco/rre-1.1.patch` on a copy in `build/eco/src/`), their synthesis with the revision cell kept as a box, and the ECO stages on `build/pnr/11_final.odb`: changed cones and revision cell, spares, route, whole-layout hold round, fill and final files in `build/eco/final/` |
 | `make eco-unit eco-xcheck eco-eqcheck eco-eqcheck-case eco-cases revision-check revision-check-cases revision-mutants eco-function` | the unit tests, four-state check and equivalence of the 1.1 sources, the ECO logic stage on its wrong edit, the revision check and its cases, five hand mutants of the revision register against the regs run, and sign-off's lock, design and bench checks on 1.1 |
@@ -142,10 +149,11 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench, the reference model and the memory models |
-| `tests/` | unit tests, the scan and four-state benches, and the deliberately wrong inputs of the project's checks (`tests/cases/`) |
+| `tests/` | unit tests, the scan and four-state benches, the induction proofs of the grade's unobservable mutants (`tests/proofs/`), and the deliberately wrong inputs of the project's checks (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the timing views |
 | `flow/` | one Tcl script per layout stage |
 | `eco/` | releases 1.1 and 1.2: the patches (1.1 on the 1.0 sources, 1.2 on the 1.1 sources), the revision cells' netlists, the design descriptions, and one Tcl script per ECO stage (`eco/flow/` for 1.1, `eco/flow12/` for 1.2) |
+| `rre1g/` | the 1.0 GHz grade: its RTL, bench with memory models, unit tests, design JSON, constraints and trial flow script |
 | `pins/` | the neighbours' pin orders |
 | `scripts/` | the project's own checks and the macro list |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
