@@ -120,7 +120,8 @@ The relation of each mutant (``tests/proofs/*.tcl``) gives the states in which t
 
 After each proof the script finds a state of the relation in which the copies differ, so that the proof does not hold only because no such state exists.
 A control, the hand mutant of 110 with every flop kept equal, must be refuted.
-Run ``rre1g-proofs-1`` (this commit's tree, one thread) gave ``proved`` for mutants 6 (about 3 min) and 101 (about 12.5 min) and ``refuted`` for the control (about 1 min), in 16 min 15 s.
+Run ``rre1g-proofs-1`` (this commit's tree, one thread) gave ``proved`` for mutants 6 and 101 and ``refuted`` for the control, in 16 min 15 s.
+Run ``rre1g-proofs-2`` (the same tree, with the target that times each proof) gave the same verdicts: mutant 6 in 167 s, mutant 101 in 766 s, the control in 52 s, 16 min 24 s in all.
 
 The proof rests on these assumptions, which it does not check:
 

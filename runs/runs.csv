@@ -40,7 +40,7 @@ release-1.0-stopped,7086a07,"make signoff, stopped by hand during sign-off to ta
 release-1.0,3c44df8,"make signoff from a clean checkout: GDS, views, whole sign-off (SIGNOFF PASS, 28 checks), 16 of 16 steps",+109.7 (sign-off),0,+7.95 (sign-off),0 (global route),0,"cells 62,578, utilisation 56.44%, hold-repair cells 3,479, power 252.1 mW",release-1.0.rst
 ci-ba3a7d2,ba3a7d2,".ci/run on a clean clone with an empty HOME: 9 of 9 steps",,,,,,,
 ci-946be29,946be29,".ci/run on a clean clone with an empty HOME: 9 of 9 steps, 11 min 53 s",,,,,,,
-signoff-15,ad6a4e7 (ECO layout of the main build, scripts before their commit),"sign-off --only slack on the 1.1 layout, -j 2",+121.6 (sign-off),0,+8.0 (sign-off),,,slack 36 of 36,release-1.1.rst
+signoff-15,"ad6a4e7 (ECO layout of the main build, scripts before their commit)","sign-off --only slack on the 1.1 layout, -j 2",+121.6 (sign-off),0,+8.0 (sign-off),,,slack 36 of 36,release-1.1.rst
 signoff-16,ad6a4e7 (ECO layout of the main build),"sign-off --only drc,lvs,routing,antenna,frozen,structure,goals on the 1.1 layout; goals not judged (a partial run measures no bench figures)",,,,,0,"frozen 5 of 5: added 1,701, removed 150, moved 0, rerouted 1,232",release-1.1.rst
 release-1.1,ad6a4e7,"make signoff from a clean checkout: 1.0 GDS, ECO, views, whole sign-off of 1.1 (SIGNOFF PASS, 29 checks), 18 of 18 steps",+121.6 (sign-off),0,+8.0 (sign-off),0 (ECO route and hold round),0,"cells 64,145, utilisation 56.70%, spares 1,368 (151.3 um2), power 252.2 mW",release-1.1.rst
 ci-bf94c08,bf94c08,".ci/run on a clean clone with an empty HOME: 10 of 10 steps, 9 min 27 s",,,,,,,
@@ -72,4 +72,5 @@ rre1g-trial-2,6bda610,"make rre1g-synth rre1g-trial rre1g-trial-report: 1.2 synt
 rre1g-trial-report-3,2619493 (checkpoint of rre1g-trial-2),"make rre1g-trial-report again: worst path of each unit pair with its cells' threshold voltages; other figures as rre1g-trial-2",-143.98 (placement estimate),-1470.0,-60.05 (before hold repair),,,,rre1g-trial.rst
 rre1g-baseline-2,2619493,"make rre1g-trial-baseline: the same setup report on the 1.0 clock-tree checkpoint at 875 MHz: 9 failing endpoints, one unit pair (u_ctx to the link's clock gates); SLVT 4.73%",-12.10 (placement estimate),-63.88,,,,,rre1g-trial.rst
 rre1g-trial-repro-1,2619493 (second build folder),"make rre1g-trial into an empty build folder: synthesised netlist and every stage DEF (floorplan to clock trees) with the MD5s of rre1g-trial-2; clock-tree DEF 18bfd616",,,,,,,rre1g-trial.rst
-ci-rre1g-1,6bda610 (clean clone, empty HOME),".ci/run: 27 of 27 steps passed in 19 min 29 s (1.0, 1.1 and 1.2 steps as before, with the grade RTL check and its case, sign-off lock/design/bench on rre1g, bound case, sweep, errata, mutant and grouping cases)",,,,,,,
+ci-rre1g-1,"6bda610 (clean clone, empty HOME)",".ci/run: 27 of 27 steps passed in 19 min 29 s (1.0, 1.1 and 1.2 steps as before, with the grade RTL check and its case, sign-off lock/design/bench on rre1g, bound case, sweep, errata, mutant and grouping cases)",,,,,,,
+rre1g-proofs-2,9ed0387,"make rre1g-proofs (one thread): mutant 6 proved in 167 s, mutant 101 proved in 766 s, control refuted in 52 s; 16 min 24 s",,,,,,,rre1g-bench.rst
