@@ -379,7 +379,7 @@ Findings of the 1.0 GHz grade
 
 The grade runs the 1.2 function at ``clk_core`` 1.0 GHz in the same slot and pins.
 Rows S1 to S5 are the faults found in the plan of the grade before work began.
-Rows R1 to R5 came up while its tree, bench and trial placement were built.
+Rows R1 to R6 came up while its tree, bench, proofs and trial placement were built.
 The run records are "Bench of the 1.0 GHz grade" and "Trial placement of the 1.0 GHz grade" under ``runs/``.
 
 .. list-table::
@@ -441,3 +441,8 @@ The run records are "Bench of the 1.0 GHz grade" and "Trial placement of the 1.0
      - medium
      - The same fix as S3, for every ``scan_in`` path in ``func`` (closure plan, groups 1 and 3).
      - Trial report's ``scan_in`` group (``rre1g-trial-2``); its grouping cases (``make rre1g-paths-cases``)
+   * - R6
+     - The first proof of mutant 101 showed only the inductive step, so it held only from a state of its relation. The added base job refuted that relation: the ingress stage's fields ``i1_hot_q``, ``i1_ctx_q`` and ``i1_range_q`` have no reset and load only on a take, so after a reset edge they can disagree (run ``rre1g-proofs-3``).
+     - low
+     - The relation asks the fields to agree only while ``i1_valid_q`` is set, which the reset clears; the base runs with both copies' equal logic merged.
+     - ``make rre1g-proofs``: step and base proved for mutants 6 and 101, both refuted for the control (``rre1g-proofs-4``)

@@ -384,7 +384,7 @@ Changes are preferred in this order:
    * - 1 and 3: ``scan_in`` to the SI pins of the ``clk_reg`` flops that begin 8 chains, 8 endpoints, worst -143.98 ps
      - constraints
      - In ``func`` the chip holds ``scan_in`` still and ``scan_en`` is 0, so no data crosses here.
-       The ``func`` budget of ``scan_in`` is the project's own: 400 ps counted from the ``clk_core`` edge at the port, not from the registers' mean arrival, so that the paths stay bounded without taking the 494 ps of clock latency twice.
+       The ``func`` budget of ``scan_in`` is the project's own: 400 ps counted from the ``clk_core`` edge at the port, not from the registers' mean arrival, so that the paths stay bounded; now the budget starts after 494 ps of clock latency that the crossing's bound, which ignores the capture clock's latency, does not give back.
        The ``shift`` budget stays as it is.
        No chain starts on a synchroniser if the path into ``u_reset_reg.u_sync.meta_q`` still fails after that.
      - The trial report's ``scan_in`` group and the S3 line; sign-off ``sdc``, ``constrained`` and ``slack``.

@@ -118,14 +118,25 @@ The relation of each mutant (``tests/proofs/*.tcl``) gives the states in which t
 - Mutant 101: the flag may stay set after the first reset edge, so the copy without the reset writes back once more.
   That write-back can only reach a dormant context: no cells, not walked, not busy or aborting, no read in progress, and its next stored beat a fresh one, which reloads the head, PSN and byte total before any walk or completion reads them.
 
-After each proof the script finds a state of the relation in which the copies differ, so that the proof does not hold only because no such state exists.
-A control, the hand mutant of 110 with every flop kept equal, must be refuted.
-Run ``rre1g-proofs-1`` (this commit's tree, one thread) gave ``proved`` for mutants 6 and 101 and ``refuted`` for the control, in 16 min 15 s.
-Run ``rre1g-proofs-2`` (the same tree, with the target that times each proof) gave the same verdicts: mutant 6 in 167 s, mutant 101 in 766 s, the control in 52 s, 16 min 24 s in all.
+A second job, the base, shows that the relation is reached: from any state in which both copies are equal, a step must give equal ports, macro pins and kept flops, and either leave the copies equal or reach a state of the relation.
+With the step, the copies' ports then stay equal from any common start state; no reset sequence is assumed.
+The base ties the free flops to the shared state, which is its premise, so that the copies' equal logic merges before the solver runs.
+Without that, the base of mutant 101 had not ended after the 30-minute time-out, and a run of ABC's ``iprove`` on the same miter had not ended after 30 minutes either.
+
+After each step proof the script finds a state of the relation in which the copies differ, so that the proof does not hold only because no such state exists.
+A control, the hand mutant of 110 with every flop kept equal, must be refuted by both jobs.
+
+The first relation of mutant 101 failed the base (run ``rre1g-proofs-3``, step proved, base refuted in 1,245 s).
+It held the ingress stage's fields ``i1_hot_q``, ``i1_ctx_q`` and ``i1_range_q`` to agree, but they have no reset and load only on a take, so after a reset edge from any start they can disagree until the first beat arrives.
+The relation now asks them to agree only while ``i1_valid_q``, which the reset clears, is set, and the step still holds.
+With the merged base, the old relation is still refuted (14 s) and the new one proved (14 s), seen on the same netlists.
+
+Runs ``rre1g-proofs-1`` and ``rre1g-proofs-2`` ran the step alone (16 min 15 s and 16 min 24 s, the same verdicts).
+Run ``rre1g-proofs-4`` (this commit's tree, one thread) ran both jobs: mutant 6 proved in 163 s, mutant 101 proved in 728 s, the control refuted by both in 61 s, 15 min 52 s in all.
 
 The proof rests on these assumptions, which it does not check:
 
-- Both copies start in the same state, memory contents included. The base case is not proved.
+- Both copies start in the same state, memory contents included, as an equivalence compares two designs from one power-up state.
 - A macro's read data depends only on its pins at ``clk_core`` edges, so equal pins give equal data.
 - Undriven values are taken as 0. The flattened netlists hold no latches.
 - No input is constrained, so the proof covers inputs that the interface specification forbids.

@@ -74,3 +74,5 @@ rre1g-baseline-2,2619493,"make rre1g-trial-baseline: the same setup report on th
 rre1g-trial-repro-1,2619493 (second build folder),"make rre1g-trial into an empty build folder: synthesised netlist and every stage DEF (floorplan to clock trees) with the MD5s of rre1g-trial-2; clock-tree DEF 18bfd616",,,,,,,rre1g-trial.rst
 ci-rre1g-1,"6bda610 (clean clone, empty HOME)",".ci/run: 27 of 27 steps passed in 19 min 29 s (1.0, 1.1 and 1.2 steps as before, with the grade RTL check and its case, sign-off lock/design/bench on rre1g, bound case, sweep, errata, mutant and grouping cases)",,,,,,,
 rre1g-proofs-2,9ed0387,"make rre1g-proofs (one thread): mutant 6 proved in 167 s, mutant 101 proved in 766 s, control refuted in 52 s; 16 min 24 s",,,,,,,rre1g-bench.rst
+rre1g-proofs-3,working tree after 14bbe06 (base job added),"make rre1g-proofs with the base job unmerged: mutant 6 proved (292 s); mutant 101 step proved, base refuted (1,245 s: the I1 fields have no reset); control refuted (61 s)",,,,,,,rre1g-bench.rst
+rre1g-proofs-4,working tree after 14bbe06 (merged base; 101 relation with i1_valid_q),"make rre1g-proofs: mutant 6 proved in 163 s, mutant 101 proved in 728 s (step and base), control refuted by both in 61 s; 15 min 52 s",,,,,,,rre1g-bench.rst

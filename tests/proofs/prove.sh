@@ -3,9 +3,12 @@
 
 # Usage: tests/proofs/prove.sh OUT_DIR CASE EXPECT
 # CASE names tests/cases/CASE.sed (the mutant) and tests/proofs/CASE.tcl (the
-# relation). EXPECT is "proved" for a mutant that no port shows, "refuted" for a
-# control that the step must fail. Prints one verdict line and exits 0 only when
-# the verdict is the expected one.
+# relation). Two solver jobs run: the step (from any state of the relation,
+# equal ports and the relation again) and the base (from any state in which
+# both copies are equal, equal ports and either equal copies or the relation).
+# EXPECT is "proved" for a mutant that no port shows, where both must hold, and
+# "refuted" for a control, where both must fail. Prints one verdict line and
+# exits 0 only when the verdict is the expected one.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -83,7 +86,7 @@ read_rtlil $dir/gold/rre.il
 read_rtlil $dir/gate/rre.il
 read_verilog -sv $dir/step.sv
 hierarchy -top proof_step
-setattr -set keep 1 w:before* w:after* w:differ
+setattr -set keep 1 w:before* w:after* w:differ w:equal_before w:equal_after
 flatten
 bmuxmap
 demuxmap
@@ -93,22 +96,46 @@ stat
 sat -prove ok 1 -show before,after,same,tick_core,tick_reg,CLAUSES
 EOF
 sed -i "s/CLAUSES/$(cat "$dir/step.clauses")/" "$dir/solve.ys"
-timeout "$timeout_s" yosys -l "$dir/solve.log" "$dir/solve.ys" > /dev/null 2>&1
-rc=$?
-if [ $rc -eq 124 ]; then
-  verdict "undecided: solver timed out after $timeout_s s, log $dir/solve.log"
-elif grep -q 'SAT proof finished - no model found: SUCCESS' "$dir/solve.log"; then
+
+# Run one solver job and print proved, refuted, undecided or error
+solve() {
+  local job=$1
+  timeout "$timeout_s" yosys -l "$dir/$job.log" "$dir/$job.ys" > /dev/null 2>&1
+  local rc=$?
+  if [ $rc -eq 124 ]; then
+    echo "undecided: solver timed out after $timeout_s s, log $dir/$job.log"
+  elif grep -q 'SAT proof finished - no model found: SUCCESS' "$dir/$job.log"; then
+    echo proved
+  elif grep -q 'SAT proof finished - model found: FAIL' "$dir/$job.log"; then
+    echo refuted
+  else
+    echo "error: no solver verdict (exit $rc), log $dir/$job.log"
+  fi
+}
+
+step=$(solve solve)
+echo "proof $name: step $step"
+if [ "$step" = proved ]; then
   # Find a state of the relation in which the copies differ, so that the proof
   # does not hold only because no such state exists
   echo "proof $name: witness"
   sed -e 's/^sat .*/sat -set before 1 -set differ 1 -show before,differ/' "$dir/solve.ys" > "$dir/witness.ys"
   timeout "$timeout_s" yosys -l "$dir/witness.log" "$dir/witness.ys" > /dev/null 2>&1
-  if grep -q 'SAT solving finished - model found' "$dir/witness.log"; then
-    verdict proved
+  if ! grep -q 'SAT solving finished - model found' "$dir/witness.log"; then
+    verdict "error: no state of the relation has the copies differ, log $dir/witness.log"
   fi
-  verdict "error: no state of the relation has the copies differ, log $dir/witness.log"
-elif grep -q 'SAT proof finished - model found: FAIL' "$dir/solve.log"; then
-  verdict refuted
-else
-  verdict "error: no solver verdict (exit $rc), log $dir/solve.log"
 fi
+
+# Base: from equal copies, a step keeps them equal or reaches the relation
+echo "proof $name: base"
+sed -e 's/^sat .*/sat -prove base_ok 1 -show equal_before,equal_after,same,after,tick_core,tick_reg/' \
+  -e 's/^read_verilog -sv /read_verilog -sv -DBASE /' -e 's/^opt$/opt -full/' "$dir/solve.ys" > "$dir/base.ys"
+base=$(solve base)
+echo "proof $name: base $base"
+
+if [ "$step" = proved ] && [ "$base" = proved ]; then
+  verdict proved
+elif [ "$step" = refuted ] && [ "$base" = refuted ]; then
+  verdict refuted
+fi
+verdict "step $step, base $base"

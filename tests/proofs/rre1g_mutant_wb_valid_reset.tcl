@@ -33,7 +33,9 @@ proc relation {g m} {
   append target ")"
   set flag "([ref $g u_drain.wb_valid_q] == [ref $m u_drain.wb_valid_q] || (![ref $g u_drain.wb_valid_q] && $target))"
   set ctx [ref $g u_in.i1_ctx_q]
-  set ingress "([ref $g u_in.i1_hot_q] == ($contexts'(1) << $ctx) && [ref $g u_in.i1_range_q] == ($ctx < 7'd$contexts))"
+  # The I1 fields load together on a take and have no reset, so they agree
+  # once I1 holds a beat; a reset clears i1_valid_q and not them
+  set ingress "(![ref $g u_in.i1_valid_q] || ([ref $g u_in.i1_hot_q] == ($contexts'(1) << $ctx) && [ref $g u_in.i1_range_q] == ($ctx < 7'd$contexts)))"
   set clauses [list candidate $candidate ingress $ingress flag $flag]
   for {set c 0} {$c < $contexts} {incr c} {
     set same {}

@@ -10,6 +10,12 @@
 # the relation, both copies give the same ports, the same macro pins and the
 # same next state of every other flop, and the next state satisfies the
 # relation again. tick_core and tick_reg choose which clocks rise on the step.
+# Its output base_ok is 1 when, from every state in which both copies are
+# equal, the step gives the same ports, macro pins and kept flops, and either
+# leaves the copies equal or reaches a state that satisfies the relation. With
+# both, the copies' ports stay equal from any common start state. Read with
+# BASE defined, the module ties the free flops to the shared state, which is
+# the base's premise, so that the copies' equal logic can be merged first.
 
 package require json
 
@@ -224,6 +230,7 @@ foreach base $flops {
   }
 }
 lappend ports "  output logic ok"
+lappend ports "  output logic base_ok"
 puts $out [join $ports ",\n"]
 puts $out ");"
 puts $out ""
@@ -236,7 +243,12 @@ foreach base $live {
   puts $out "  // $k: $base"
   puts $out "  logic \[[expr {$width - 1}]:0\] m_$k, gd_$k, md_$k, gn_$k, mn_$k;"
   if {[lsearch $free_mask($base) 1] >= 0} {
+    # With BASE defined both copies start equal, so that their shared logic merges
+    puts $out "`ifdef BASE"
+    puts $out "  assign m_$k = g_$k;"
+    puts $out "`else"
     puts $out "  assign m_$k = (g_$k & ~${width}'b$mask) | (free_$k & ${width}'b$mask);"
+    puts $out "`endif"
   } else {
     puts $out "  assign m_$k = g_$k;"
   }
@@ -359,6 +371,26 @@ if {$differs eq ""} {
 puts $out "  logic differ;"
 puts $out "  assign differ = [join $differs " || "];"
 puts $out "  assign ok = !before || (same && after);"
+# Both copies equal before the step, and after it, in the free flop bits
+set equal_before {}
+set equal_after {}
+foreach base $live {
+  if {[lsearch $free_mask($base) 1] >= 0} {
+    set k [dict get $port_id $base]
+    set width [llength $used_bits($base)]
+    set mask [join [lreverse $free_mask($base)] ""]
+    lappend equal_before "(((g_$k ^ m_$k) & ${width}'b$mask) == '0)"
+    lappend equal_after "(((gn_$k ^ mn_$k) & ${width}'b$mask) == '0)"
+  }
+}
+if {$equal_before eq ""} {
+  set equal_before {"1'b1"}
+  set equal_after {"1'b1"}
+}
+puts $out "  logic equal_before, equal_after;"
+puts $out "  assign equal_before = [join $equal_before " &&\n    "];"
+puts $out "  assign equal_after = [join $equal_after " &&\n    "];"
+puts $out "  assign base_ok = !equal_before || (same && (equal_after || after));"
 puts $out ""
 puts $out "endmodule"
 close $out

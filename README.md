@@ -57,15 +57,15 @@ Closed so far (figures from the runs named, on the commits named; records in [ru
 - `rre1g/rtl` equals the 1.2 sources that make builds (`make rre1g-rtl-check`, with `make rre1g-rtl-check-case` failing on a changed copy), commit d6912d3.
 - The 1.0, 1.1 and 1.2 final layouts rebuild with the release DEFs after the grade's tree went in (runs `s2-rebuild` on a clean clone of 1d55bd7, `s2-rebuild-2` and `s2-rebuild-3`).
 - The grade's bench moves the phase between `clk_reg` and `clk_core` at any ratio (per-seed start, 40 to 100 ppm offset) and bounds every search with a message. The 12 runs pass at 0.9, 1.0, 1.1428 and 1.25 ns, 48 of 48 (`make rre1g-bench-sweep`, run `rre1g-sweep-1`, commit 9ed0387), where the 1.2 bench stopped twice at the watchdog at 1.0 ns (`rre1g-base`). `make rre1g-bench-bound-case` shows two runs with no phase drift stopping on their bound. The errata cases D1 to D3 fail on 1.1 and pass on the grade, 6 of 6 (`make rre1g-errata`, `rre1g-errata-1`).
-- Mutants: the `credit` run now kills control mutant 110 of the 1.2 draw (`make rre1g-mutants`); mutants 6 (1.2 draw) and 101 (1.0 draw) are proved unobservable at every port by induction (`make rre1g-proofs`, run `rre1g-proofs-1`, 16 min 15 s, with a control that must be refuted). The proof's assumptions are listed in the bench record.
+- Mutants: the `credit` run now kills control mutant 110 of the 1.2 draw (`make rre1g-mutants`); mutants 6 (1.2 draw) and 101 (1.0 draw) are proved unobservable at every port by induction (`make rre1g-proofs`, run `rre1g-proofs-4`, 15 min 52 s: an inductive step from a relation and a base from equal copies, with a control that both must refute). The proof's assumptions are listed in the bench record.
 - `signoff run signoff/rre1g.toml --only lock,design,bench,coverage,mutants` passes all five checks (run `rre1g-function5`, tree of 9ed0387): coverage 100% of lines and branches, mutants 29 of 30 (survivor 6, proved unobservable), control 20 of 20.
 - Trial placement at 1.0 GHz (`make rre1g-synth rre1g-trial rre1g-trial-report`, run `rre1g-trial-2`, commit 6bda610, 1.0 flow unchanged, 1.2 spare cells placed as in 1.2, up to the clock trees with no repair): setup at SS in `func` -143.98 ps worst, -1,470.0 ps total, 42 failing endpoints in five unit pairs (1.0 at 875 MHz at the same stage: -12.10 ps, 9 endpoints, `rre1g-trial-baseline`); every port budget of the specification met, `scan_in` in `func` not; the path into the `clk_reg` reset synchroniser +41.76 ps; hold at FF -60.05 ps before repair; SLVT 6.07%. A second run into an empty build folder gave the same netlist and stage DEFs byte for byte (`rre1g-trial-repro-1`). Picture: [doc/rre1g_trial.png](doc/rre1g_trial.png).
-- The closure plan that follows from the trial's groups is in [doc/plan.rst](doc/plan.rst), section "Closure plan of the 1.0 GHz grade"; the review rows S1 to S5 and R1 to R5 are in [doc/design_review.rst](doc/design_review.rst), section "Findings of the 1.0 GHz grade".
+- The closure plan that follows from the trial's groups is in [doc/plan.rst](doc/plan.rst), section "Closure plan of the 1.0 GHz grade"; the review rows S1 to S5 and R1 to R6 are in [doc/design_review.rst](doc/design_review.rst), section "Findings of the 1.0 GHz grade".
 - CI runs the grade's RTL check and its case, sign-off lock, design and bench on the grade, the bound case, the sweep, the errata cases, the mutant test and the grouping cases. `.ci/run` on a clean clone of 6bda610 with an empty HOME passed 27 of 27 steps in 19 min 29 s (run `ci-rre1g-1`), against the aim of 20 minutes.
 
 Open:
 - No change for timing has been made: the grade does not meet 1.0 GHz yet, and has no routed layout, sign-off run or release. The closure plan's fixes (the `func` budget of `scan_in`, the link clock-gate enable, Vt and repair, hold repair) are the next work.
-- The proofs of mutants 6 and 101 assume the same start state for both copies, memories included, macro reads that depend only on the pins at `clk_core` edges, and undriven values as 0; they do not prove the base case. They are not in CI (16 minutes on one thread).
+- The proofs of mutants 6 and 101 assume the same start state for both copies, memories included, macro reads that depend only on the pins at `clk_core` edges, and undriven values as 0. They are not in CI (16 minutes on one thread).
 - `make rre1g-unit` is not in CI: its tests and RTL equal the 1.2 ones that CI's `eco12-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33, in the main build).
 - Sign-off's `gatesim` and every layout check wait for the grade's layout.
 
