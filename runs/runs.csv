@@ -76,3 +76,5 @@ ci-rre1g-1,"6bda610 (clean clone, empty HOME)",".ci/run: 27 of 27 steps passed i
 rre1g-proofs-2,9ed0387,"make rre1g-proofs (one thread): mutant 6 proved in 167 s, mutant 101 proved in 766 s, control refuted in 52 s; 16 min 24 s",,,,,,,rre1g-bench.rst
 rre1g-proofs-3,working tree after 14bbe06 (base job added),"make rre1g-proofs with the base job unmerged: mutant 6 proved (292 s); mutant 101 step proved, base refuted (1,245 s: the I1 fields have no reset); control refuted (61 s)",,,,,,,rre1g-bench.rst
 rre1g-proofs-4,working tree after 14bbe06 (merged base; 101 relation with i1_valid_q),"make rre1g-proofs: mutant 6 proved in 163 s, mutant 101 proved in 728 s (step and base), control refuted by both in 61 s; 15 min 52 s",,,,,,,rre1g-bench.rst
+rre1g-unit-1,working tree of 7cfcc72 (rre1g/tests and rtl as at 9ed0387),"make rre1g-unit: 33 passed, 0 failed in 1 min 30 s",,,,,,,
+ci-rre1g-2,"ff08fc4 (clean clone, empty HOME)",".ci/run: 27 of 27 steps passed in 17 min 58 s",,,,,,,

@@ -61,12 +61,12 @@ Closed so far (figures from the runs named, on the commits named; records in [ru
 - `signoff run signoff/rre1g.toml --only lock,design,bench,coverage,mutants` passes all five checks (run `rre1g-function5`, tree of 9ed0387): coverage 100% of lines and branches, mutants 29 of 30 (survivor 6, proved unobservable), control 20 of 20.
 - Trial placement at 1.0 GHz (`make rre1g-synth rre1g-trial rre1g-trial-report`, run `rre1g-trial-2`, commit 6bda610, 1.0 flow unchanged, 1.2 spare cells placed as in 1.2, up to the clock trees with no repair): setup at SS in `func` -143.98 ps worst, -1,470.0 ps total, 42 failing endpoints in five unit pairs (1.0 at 875 MHz at the same stage: -12.10 ps, 9 endpoints, `rre1g-trial-baseline`); every port budget of the specification met, `scan_in` in `func` not; the path into the `clk_reg` reset synchroniser +41.76 ps; hold at FF -60.05 ps before repair; SLVT 6.07%. A second run into an empty build folder gave the same netlist and stage DEFs byte for byte (`rre1g-trial-repro-1`). Picture: [doc/rre1g_trial.png](doc/rre1g_trial.png).
 - The closure plan that follows from the trial's groups is in [doc/plan.rst](doc/plan.rst), section "Closure plan of the 1.0 GHz grade"; the review rows S1 to S5 and R1 to R6 are in [doc/design_review.rst](doc/design_review.rst), section "Findings of the 1.0 GHz grade".
-- CI runs the grade's RTL check and its case, sign-off lock, design and bench on the grade, the bound case, the sweep, the errata cases, the mutant test and the grouping cases. `.ci/run` on a clean clone of 6bda610 with an empty HOME passed 27 of 27 steps in 19 min 29 s (run `ci-rre1g-1`), against the aim of 20 minutes.
+- CI runs the grade's RTL check and its case, sign-off lock, design and bench on the grade, the bound case, the sweep, the errata cases, the mutant test and the grouping cases. `.ci/run` on a clean clone with an empty HOME passed 27 of 27 steps in 17 min 58 s on ff08fc4 (run `ci-rre1g-2`) and in 19 min 29 s on 6bda610 (`ci-rre1g-1`), against the aim of 20 minutes.
 
 Open:
 - No change for timing has been made: the grade does not meet 1.0 GHz yet, and has no routed layout, sign-off run or release. The closure plan's fixes (the `func` budget of `scan_in`, the link clock-gate enable, Vt and repair, hold repair) are the next work.
 - The proofs of mutants 6 and 101 assume the same start state for both copies, memories included, macro reads that depend only on the pins at `clk_core` edges, and undriven values as 0. They are not in CI (16 minutes on one thread).
-- `make rre1g-unit` is not in CI: its tests and RTL equal the 1.2 ones that CI's `eco12-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33, in the main build).
+- `make rre1g-unit` is not in CI: its tests and RTL equal the 1.2 ones that CI's `eco12-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33 in 1 min 30 s, run `rre1g-unit-1` in the main build).
 - Sign-off's `gatesim` and every layout check wait for the grade's layout.
 
 RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed since); 1.1 and 1.2 change it only through `eco/rre-1.1.patch` and `eco/rre-1.2.patch`. At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6, under the specification's goal of 67,185) and a core of 514.080 x 125.280 um.
