@@ -239,7 +239,7 @@ Reset
 
 ``rst_n`` is active low and asynchronous to both clocks.
 Each clock domain samples ``rst_n`` through a chain of two plain flops and resets its control registers synchronously from the chain's output.
-In ``clk_core`` one more flop follows the chain and resets the domain's logic, and ``in_ready`` is held low while the chain or that flop is in reset (changed in 1.2).
+In ``clk_core`` one more flop follows the chain and resets the domain's logic, and ``in_ready`` is held low while the chain or that flop is in reset.
 Datapath registers carry no reset.
 
 Timing of a reset in one domain
@@ -249,7 +249,6 @@ Let L be the first edge of the domain's clock that samples ``rst_n`` low, and H 
 
 * In ``clk_reg``, the control registers take their reset values on every edge from L+2 to H+1, and the domain works normally from edge H+2.
 * In ``clk_core``, the control registers take their reset values on every edge from L+3 to H+2, and the domain works normally from edge H+3.
-  Changed in 1.2: in 1.0 and 1.1 ``clk_core`` resets on edges L+2 to H+1 and works normally from edge H+2, as ``clk_reg`` does.
 * A domain whose clock samples ``rst_n`` low on no edge is not reset.
 
 What a reset of ``clk_core`` does
@@ -259,11 +258,8 @@ What a reset of ``clk_core`` does
 * The store is emptied: every cell is free, ``FREE_CELLS`` reads 1,024, every context's chain, PSN state and totals are cleared.
 * A beat transferred on edge L+2 or earlier and not yet sent is lost. No completion is sent for it.
 * ``in_ready`` is 0 after every edge from L+2 to H+2, so no beat transfers on edges L+3 to H+3, and none transfers on an edge on which the logic behind ``in_ready`` is in reset.
-  Changed in 1.2: in 1.0 and 1.1 ``in_ready`` is 0 after edges L+2 to H+1, while ingress is in reset from edge L+2, so a beat can transfer on edge L+2 into logic that is in reset.
 * ``eg_valid`` is 0 after every edge from L+3 to H+2. A beat loaded on edges L to L+2 is still sent; the DMA write engine resets its buffers with this block and may discard it.
-  Changed in 1.2: in 1.0 and 1.1 these edges are L+2 to H+1, and a beat loaded on edge L or L+1 is still sent.
 * Both outstanding-credit counters are 0. The credit input registers are cleared on edges L+3 to H+2, so a credit return sampled on those edges is ignored and is not counted as stray. A return sampled on edge H+3 or later is counted normally.
-  Changed in 1.2: in 1.0 and 1.1 the registers are cleared on edges L+2 to H+1, and a return is counted from edge H+2.
 * A register access that is in flight is handled as the register port section states.
 
 What a reset of ``clk_reg`` does
@@ -277,7 +273,7 @@ Both domains and a short pulse
 
 The system must hold ``rst_n`` low for at least three periods of ``clk_reg`` (30 ns) to reset the whole block.
 A shorter pulse may be sampled by one clock only, and then only that domain resets, with the outcome given above for that domain.
-A pulse that ``clk_core`` samples on one edge only still resets the whole ``clk_core`` domain, so every counter reads 0 afterwards and no payload beat or completion is sent for the traffic before it.
+A pulse that ``clk_core`` samples on one edge only still resets the whole ``clk_core`` domain, so every counter reads 0 afterwards and no payload beat or completion is loaded after edge L+2 for the traffic before it.
 A reset of ``clk_reg`` alone leaves the traffic on ingress and egress undisturbed.
 A reset of ``clk_core`` alone leaves the register port's requester waiting at most for one access, which is then carried out as the register port section states.
 
@@ -371,7 +367,7 @@ Disable during a read
 
 Disabling a context (its enable bit written from 1 to 0) while in_read is set after that edge's store sets its abort flag.
 A beat stored on the same edge as the disable is taken into account first.
-From then on, beats for the context are dropped (rule 2, and rule 4 after a new enable).
+From then on, beats for the context are dropped (rule 2) until the context is enabled again.
 The context's cells already stored are sent as usual, without ``eg_last``, since no last beat was stored.
 When the chain is empty, the block queues a completion with status aborted, counts it in ``ABORTS`` and clears the abort flag.
 Disabling a context with in_read clear sets no abort flag; its stored reads are sent and completed as usual.
@@ -387,7 +383,8 @@ Stalls
 * ``clk_core`` is in reset.
 
 A beat waits on an edge when one of the first three reasons holds for it on that edge.
-``in_ready`` is 1 after every edge on which no beat waits, outside the reset's edges L+2 to H+2 (H+1 in 1.0 and 1.1).
+A beat that the drop rules drop waits for no free cell.
+``in_ready`` is 1 after every edge on which no beat waits, outside the reset's edges L+2 to H+2.
 So ``in_ready`` is 1 again after the edge that stores or drops the waiting beat, and the next beat can transfer on the edge after it.
 When a fresh context's aborted completion is the last of its conditions to hold, its first beat no longer waits on the edge after the one that loads that completion into the ``eg_*`` registers.
 
@@ -396,7 +393,7 @@ Egress
 
 Each beat is a payload beat (``eg_vc`` = 0) or a completion beat (``eg_vc`` = 1).
 There is no ready: a beat leaves in the cycle in which ``eg_valid`` is high.
-While ``eg_valid`` is 0, ``eg_vc``, ``eg_data``, ``eg_ctx``, ``eg_bytes`` and ``eg_last`` are 0, from the fourth edge after the reset's edge L on (the third in 1.0 and 1.1).
+While ``eg_valid`` is 0, ``eg_vc``, ``eg_data``, ``eg_ctx``, ``eg_bytes`` and ``eg_last`` are 0, from the fourth edge after the reset's edge L on.
 
 Payload beat
 ^^^^^^^^^^^^
@@ -454,6 +451,7 @@ Order
 * A read's completion leaves after that read's last payload beat.
 * Completions of reads that ended with a last beat leave in the order of their reads' last payload beats, across all contexts.
 * An aborted completion leaves after the last payload beat of its context that was stored before the disable, and before any payload of the context that was stored after the next enable.
+* The completions of one context leave in the order of its reads.
 * Payload of a context may leave before an earlier read's completion of that context, since the two classes have their own credits.
 * Order between contexts is otherwise free. The drain serves contexts that hold cells in round robin, at most 64 cells in one walk.
 
@@ -466,12 +464,12 @@ Each virtual channel has an outstanding-credit counter (8 bits, reset 0) and a l
 * Each cycle that ``eg_crd_pl`` or ``eg_crd_cpl`` is high returns one credit of that class. The inputs are registered first.
 * A return sampled while the counter is 0 is counted in ``STRAY_CRD_PL`` or ``STRAY_CRD_CPL`` and ignored. The counter never goes below 0.
 * A limit write takes effect for the next grant. Lowering a limit below outstanding_c reclaims nothing: the class waits until returns bring the count under the new limit.
-* A limit of 0 stops the class, and only that class.
+* A limit of 0 stops the class; with completions stopped, payload stops once 13 completions are queued (Class choice).
   While ``PL_CREDIT_LIMIT`` is 0, the drain passes over contexts that hold cells, so another context's aborted completion is still sent.
   At a limit of 1 or more the drain keeps a context that holds cells until it is granted, so an aborted completion can wait behind it for the next payload credit.
-  Changed in 1.2: in 1.0 and 1.1 the drain keeps such a context at a limit of 0 too. An aborted completion behind it is then never sent, and when its context is enabled again, that context's first beat waits at the head of ingress and stops ingress for every context.
 
 The DMA write engine must return exactly one credit for each beat it has taken from its buffer, and never more than it was sent.
+It must return completion credits without waiting for further payload.
 Its buffer for class c must hold at least limit_c beats.
 
 Class choice
@@ -481,10 +479,12 @@ The class is chosen for each slot at the drain's grant.
 When both classes are ready, they take slots in turn.
 When one class has nothing to send or no credit, the other class takes the slot.
 A class out of credit never holds the wires.
+Serving an aborted completion takes one slot in which no beat is sent.
 
 The completion queue holds 16 entries.
 A completion enters it when its read's last cell is walked, or when an abort is served.
 A walk ends when the queue has no room for the completions its cells in flight may add.
+A walk takes a cell only while the queue holds at most 12 completions, so payload stops while 13 or more wait for a slot.
 ``CPL_QUEUE_LEVEL`` never exceeds 16.
 While no completion is granted (a completion limit of 0, or no completion credit left), at most 16 reads have their last payload beat sent and their completion unsent.
 
@@ -499,9 +499,10 @@ A return sampled at edge r is counted at edge r+1, allows a grant at edge r+2 an
 A credit is therefore in use for 8 + D cycles, from one grant to the next grant it allows.
 
 To send one beat of a class in every cycle, limit_c must be at least 8 + D.
+One context alone is walked again 3 cycles after its walk ends, so it gets 64 of every 67 cycles; two or more contexts holding cells give every cycle.
 This is the block's requirement on the DMA write engine: a buffer of at least 8 + D beats for each virtual channel, with the credit limit set to match.
 The reset limit of 16 gives full rate for D up to 8.
-With a limit of 8 + D - 1 the payload rate falls to (7 + D) / (8 + D) of the cycles.
+With a limit of 8 + D - 1 the payload rate falls to (7 + D) / (8 + D) of the cycles with two or more contexts holding cells, and to (7 + D) / (10 + D) with one.
 
 Register port
 -------------
@@ -705,7 +706,7 @@ Latency and throughput
      - 10 cycles
      - the requirements, Targets
    * - peak rate, each way
-     - 1 cell a cycle (448 Gb/s at 875 MHz)
+     - 1 cell a cycle (448 Gb/s at 875 MHz) while two or more contexts hold cells (Credit loop)
      - 1 cell a cycle
      - the requirements, Function
    * - sustained workload, each way

@@ -14,8 +14,10 @@ Changes since 1.1
 ^^^^^^^^^^^^^^^^^
 
 - D1, drain: while ``PL_CREDIT_LIMIT`` is 0, a candidate that holds cells is passed over and the round-robin pointer moves past it, so an aborted completion is sent with the payload class stopped (interface specification, Egress, Credits).
+  In 1.0 and 1.1 the drain keeps such a context at a limit of 0 too, as errata D1 states.
 - D2, register port: a write acknowledged from levels sampled before a reset of ``clk_core`` alone cleared it is carried out once more when ``clk_core`` is up, without a second acknowledge, and no other access starts before that (Register port, Reset and the handshake).
 - D3, reset: a third ``clk_core`` reset stage drives the ``clk_core`` logic, and ``in_ready`` is held low by both stages, so the ``clk_core`` domain resets on edges L+3 to H+2 and no beat transfers while the logic behind ``in_ready`` is in reset (Reset).
+  In 1.0 and 1.1 ``clk_core`` resets on edges L+2 to H+1 and works normally from edge H+2, as ``clk_reg`` does. ``in_ready`` is 0 after edges L+2 to H+1, ``eg_valid`` after edges L+2 to H+1 (a beat loaded on edge L or L+1 is still sent, and the ``eg_*`` fields are 0 from the third edge after L), and the credit input registers are cleared on edges L+2 to H+1, so a return is counted from edge H+2.
 - ``REVISION`` reads 0x0000_0102: bits 0 and 1 exchanged their ties.
 - The fixes use 22 spares in eight islands, listed with the spares left in the integration notes (Spares after release 1.2), and shown in ``doc/spares12.png`` and ``doc/spares12_control.png`` (``make eco12-picture``).
 - Nothing changed at the ports, in the pin orders, the outline, the placement or the scan chains.
