@@ -218,6 +218,7 @@ include tools/rre1g.mk
 include mk/rre1g_trial.mk
 include tools/rre1g_bench.mk
 include tools/rre1g_mutants.mk
+include mk/r13_src.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4

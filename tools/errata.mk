@@ -7,6 +7,8 @@ ERRATA_THREADS ?= 4
 ERRATA_SEED ?= 1
 # Targets that make both source sets; empty when the folders are made by hand
 ERRATA_SOURCES ?= eco-src eco12-src
+# Release whose rules the bench takes on the fixed sources (the grade's tree is 1.3)
+ERRATA_FIXED ?= 1.2
 
 ERRATA_BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv \
   rtl/*.sv tb/rre_model.sv tb/rre_transport.sv tb/rre_dma.sv tb/rre_reg_driver.sv tb/rre_tb.sv
@@ -48,10 +50,21 @@ errata: $(ERRATA_SOURCES)
 	  elif [ "$$last" = "BENCH FAIL" ] && grep -Eq "^ERROR .*$$expect" $(ERRATA_DIR)/1.1/$$name/run.log; then \
 	    old=ok; echo "errata $$name: 1.1 failed as expected ($$error)"; \
 	  else old=bad; echo "errata $$name: 1.1 did not fail on the fault (last line '$$last', $$error), log $(ERRATA_DIR)/1.1/$$name/run.log"; fi; \
-	  last=$$(run 1.2 $(ECO12_SRC)/rtl $$name); error=$$(grep -m1 '^ERROR' $(ERRATA_DIR)/1.2/$$name/run.log | cut -c1-170); \
-	  if [ "$$last" = "BENCH PASS" ]; then new=ok; echo "errata $$name: 1.2 passed"; \
-	  else new=bad; echo "errata $$name: 1.2 did not pass ($$error), log $(ERRATA_DIR)/1.2/$$name/run.log"; fi; \
-	  echo "$$name 1.1 $$old 1.2 $$new" >> $(ERRATA_DIR)/outcomes.txt; \
+	  last=$$(run $(ERRATA_FIXED) $(ECO12_SRC)/rtl $$name); error=$$(grep -m1 '^ERROR' $(ERRATA_DIR)/$(ERRATA_FIXED)/$$name/run.log | cut -c1-170); \
+	  if [ "$$last" = "BENCH PASS" ]; then new=ok; echo "errata $$name: $(ERRATA_FIXED) passed"; \
+	  else new=bad; echo "errata $$name: $(ERRATA_FIXED) did not pass ($$error), log $(ERRATA_DIR)/$(ERRATA_FIXED)/$$name/run.log"; fi; \
+	  echo "$$name 1.1 $$old $(ERRATA_FIXED) $$new" >> $(ERRATA_DIR)/outcomes.txt; \
 	  if [ $$old = ok ] && [ $$new = ok ]; then held=$$((held + 1)); else fail=1; fi; \
 	done < $(ERRATA_DIR)/cases.txt; \
 	echo "errata: $$held of $$cases cases held their outcomes ($(ERRATA_DIR)/outcomes.txt)"; exit $$fail
+
+# bench_case DIR TEST RELEASE: run one case of the bench in DIR, which holds rtl/
+# and tb/, under the rules of RELEASE, and print the log's last line
+define ERRATA_CASE_RUN
+bench_case() { \
+  (cd $$1 && ls $(ERRATA_BENCH_FILES) > files.f && \
+    timeout 900 $(ERRATA_SIM) sim --threads $(ERRATA_THREADS) --top rre_tb --timescale 1ns/1ps -f files.f \
+      +test=$$2 +seed=$(ERRATA_SEED) +release=$$3) > $$1/run.log 2>&1; \
+  tail -n 1 $$1/run.log; \
+}
+endef

@@ -71,7 +71,11 @@ rre1g-bench-bound-case: $(RRE1G_BOUND_CASE)
 	done; \
 	echo "rre1g-bench-bound-case: $$held of $$runs runs stopped on their bound"; test $$held -eq $$runs
 
-# The errata record's directed cases on the grade's bench: each must fail on the 1.1 RTL as
-# the table of tools/errata.mk says and pass on the grade's RTL
+# The directed cases on the grade's bench: each 1.2 case must fail on the 1.1 RTL as the table
+# of tools/errata.mk says, each 1.3 case on the 1.2 RTL as the table of mk/r13_src.mk says, and
+# every case must pass on the grade's RTL, which holds the 1.3 function
 rre1g-errata:
-	$(MAKE) --no-print-directory errata ECO12_SRC=rre1g ERRATA_SOURCES=eco-src ERRATA_DIR=$(BUILD)/rre1g/errata
+	$(MAKE) --no-print-directory errata ECO12_SRC=rre1g ERRATA_SOURCES=eco-src ERRATA_FIXED=1.3 \
+	  ERRATA_DIR=$(BUILD)/rre1g/errata
+	$(MAKE) --no-print-directory r13-errata R13_ERRATA_TB=rre1g/tb R13_ERRATA_NEW=rre1g/rtl R13_ERRATA_GUARDS= \
+	  R13_ERRATA_SOURCES=eco12-src R13_ERRATA_DIR=$(BUILD)/rre1g/errata13

@@ -114,6 +114,11 @@ module rre_drain #(
   logic [N_CTX-1:0] eligible;
   logic [N_CTX-1:0] cand_hot;
   logic [N_CTX-1:0] walk_hot;
+  logic [N_CTX-1:0] waiting;
+  logic             after_pointer_found;
+  logic [6:0]       after_pointer_index;
+  logic             after_cand_found;
+  logic [6:0]       after_cand_index;
   logic             next_found;
   logic [6:0]       next_index;
   logic             pick_found;
@@ -123,6 +128,7 @@ module rre_drain #(
   logic             cand_abort;
   logic             cand_ok;
   logic             pass;
+  logic             moved;
   logic [10:0]      cand_count;
   logic [31:0]      cand_head;
   logic [23:0]      cand_psn;
@@ -186,8 +192,18 @@ module rre_drain #(
   // granted. While the payload class is stopped, a candidate that holds cells
   // is passed over and the pointer moves past it, so that a context owing only
   // an aborted completion is still reached.
-  assign {next_found, next_index} = pick_after(eligible & ~cand_hot, pointer_q);
-  assign pass = cand_ok && !grant && cand_nonzero && pl_stopped;
+  assign pass  = cand_ok && !grant && cand_nonzero && pl_stopped;
+  assign moved = grant || pass;
+
+  // Pick after the pointer and after the candidate. On an edge that moves the
+  // pointer to the candidate, the pick after the candidate is taken. Grant and
+  // pass arrive late, so they choose between two finished picks rather than
+  // feed the comparators.
+  assign waiting = eligible & ~cand_hot;
+  assign {after_pointer_found, after_pointer_index} = pick_after(waiting, pointer_q);
+  assign {after_cand_found, after_cand_index}       = pick_after(waiting, cand_q);
+  assign next_found = moved ? after_cand_found : after_pointer_found;
+  assign next_index = moved ? after_cand_index : after_pointer_index;
 
   always_comb begin
     pick_found = next_found;
@@ -249,7 +265,7 @@ module rre_drain #(
       for (int c = 0; c < N_CTX; c++) begin
         cand_hot_q[c] <= pick_found && pick_index == 7'(c);
       end
-      if (grant || pass) begin
+      if (moved) begin
         pointer_q <= cand_q;
       end
       if (pl_ready && cpl_ready) begin

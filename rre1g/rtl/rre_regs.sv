@@ -58,6 +58,7 @@ module rre_regs #(
   logic        down_seen_q;
   logic        replay_q;
   logic        ack_last_q;
+  logic        ack_earlier_q;
   logic        start;
   logic        rerun;
   logic        finish;
@@ -118,12 +119,15 @@ module rre_regs #(
     end
   end
 
-  // Acknowledge once a request is carried out. A replayed write was
-  // acknowledged before the reset, so it gets no second acknowledge.
+  // Acknowledge once a request is carried out, and drop the acknowledge only
+  // when the request falls. A reset of clk_core alone leaves reg_ack as it
+  // is, so a request still held is not taken as a new access once clk_core
+  // is up. A replayed write was acknowledged before the reset, so it gets no
+  // second acknowledge.
   always_ff @(posedge clk_reg) begin
-    if (reg_rst || !core_up_sync || replay_q) begin
+    if (reg_rst) begin
       ack_q <= 1'b0;
-    end else if (finish) begin
+    end else if (finish && !replay_q) begin
       ack_q <= 1'b1;
     end else if (ack_q && !reg_req) begin
       ack_q <= 1'b0;
@@ -131,19 +135,20 @@ module rre_regs #(
   end
 
   // Replay a write that was acknowledged from levels sampled before a
-  // clk_core reset cleared it. The flag is set only on the edge that first
-  // sees clk_core down while the write is acknowledged, or was on the edge
-  // before: the requester can end the handshake before clk_reg sees the
-  // reset. The held request fields are carried out once more when clk_core
-  // is up.
+  // clk_core reset cleared it. The flag is set on an edge that sees clk_core
+  // down while the write is acknowledged, or was on either of the two edges
+  // before: clk_reg sees the reset up to three edges after rst_n falls, and
+  // the requester can end the handshake in that time. The held request
+  // fields are carried out once more when clk_core is up.
   always_ff @(posedge clk_reg) begin
-    ack_last_q <= ack_q;
+    ack_last_q    <= ack_q;
+    ack_earlier_q <= ack_last_q;
   end
 
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
       replay_q <= 1'b0;
-    end else if (!core_up_sync && (ack_q || ack_last_q) && req_we_q) begin
+    end else if (!core_up_sync && (ack_q || ack_last_q || ack_earlier_q) && req_we_q) begin
       replay_q <= 1'b1;
     end else if (finish) begin
       replay_q <= 1'b0;
@@ -182,9 +187,9 @@ module rre_regs #(
   // Take the read data, which clk_core holds while done is high. Read data
   // shows only while a read is acknowledged, and is 0 at every other time.
   always_ff @(posedge clk_reg) begin
-    if (reg_rst || !core_up_sync) begin
+    if (reg_rst) begin
       reg_rdata_q <= '0;
-    end else if (finish) begin
+    end else if (finish && !replay_q) begin
       reg_rdata_q <= req_we_q ? '0 : core_rdata_q;
     end else if (ack_q && !reg_req) begin
       reg_rdata_q <= '0;

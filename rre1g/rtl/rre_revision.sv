@@ -6,6 +6,6 @@ module rre_revision (
   output logic [15:0] value
 );
 
-  assign value = 16'h0102;
+  assign value = 16'h0103;
 
 endmodule

@@ -56,10 +56,13 @@ class rre_model;
   // Completion order across contexts
   int cpl_order [$];
 
-  // Release under test: revision, and the clk_core edge after L on which
-  // the domain's logic first takes its reset values (L+3 from 1.2, L+2 before)
-  logic [31:0] revision = 32'h0000_0102;
+  // Release under test: revision, the clk_core edge after L on which the
+  // domain's logic first takes its reset values (L+3 from 1.2, L+2 before),
+  // and whether a write whose reg_req is high when rst_n falls for a reset of
+  // clk_core alone must stand (from 1.3)
+  logic [31:0] revision = 32'h0000_0103;
   int          core_lag = 3;
+  bit          held_write_stands = 1;
 
   // Outcomes of a write met by a reset of clk_core alone
   localparam int WRITE_STANDS = 0;
@@ -316,9 +319,15 @@ class rre_model;
     if (name == "1.1") begin
       revision = 32'h0000_0101;
       core_lag = 2;
-    end else begin
+      held_write_stands = 0;
+    end else if (name == "1.2") begin
       revision = 32'h0000_0102;
       core_lag = 3;
+      held_write_stands = 0;
+    end else begin
+      revision = 32'h0000_0103;
+      core_lag = 3;
+      held_write_stands = 1;
     end
   endfunction
 
@@ -326,6 +335,7 @@ class rre_model;
   // rst_n falling, the first clk_core edge after the reset (H + lag), reg_req
   // dropped and reg_ack seen low. A request still high after the reset is carried
   // out after it, and one whose handshake ended before the reset is not repeated.
+  // From 1.3 a write whose reg_req is still high when rst_n falls stands.
   function int write_outcome(bit reset, real fall_ns, real normal_ns, real drop_ns, real end_ns);
     if (!reset) begin
       return WRITE_STANDS;
@@ -333,7 +343,7 @@ class rre_model;
     if (end_ns < fall_ns) begin
       return WRITE_RESET;
     end
-    if (drop_ns > normal_ns) begin
+    if (drop_ns > normal_ns || (held_write_stands && drop_ns > fall_ns)) begin
       return WRITE_STANDS;
     end
     return WRITE_EITHER;

@@ -67,7 +67,7 @@ module rre_tb;
 
   // Bench state
   string  test_name = "workload";
-  string  release_name = "1.2";
+  string  release_name = "1.3";
   int     seed = 1;
   real    core_period = 1.0;
   real    reg_period = 10.0;
@@ -1057,8 +1057,8 @@ module rre_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("release=%s", release_name));
-    if (release_name != "1.1" && release_name != "1.2") begin
-      fail($sformatf("unknown release %s, the bench knows 1.1 and 1.2", release_name));
+    if (release_name != "1.1" && release_name != "1.2" && release_name != "1.3") begin
+      fail($sformatf("unknown release %s, the bench knows 1.1, 1.2 and 1.3", release_name));
     end
     model.set_release(release_name);
     core_lag = model.core_lag;
@@ -1131,6 +1131,9 @@ module rre_tb;
       "d2_ended": test_d2_ended();
       "d3_ready": test_d3_ready();
       "d3_short": test_d3_short();
+      "d4_order": test_d4_order();
+      "d5_kept": test_d5_kept();
+      "d6_held": test_d6_held();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

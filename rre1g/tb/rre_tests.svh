@@ -487,9 +487,11 @@ task automatic test_credit();
   // Long read queued behind a short one
   test_long_total(40, 41);
 
-  // Aborts with payload credit stopped or short, and two contexts short of credit
+  // Aborts with payload credit stopped or short, two contexts short of credit,
+  // and the order of four contexts released at once
   test_d1_abort();
   test_d1_limits();
+  test_d4_order();
 endtask
 
 // Disabled and out-of-range contexts, aborts, re-enable during an abort, disable while waiting, restart with cells queued
@@ -928,9 +930,11 @@ task automatic test_regs();
   drain("registers");
   check_registers_at_rest("end");
 
-  // Writes met by a reset of clk_core alone
+  // Writes met by a reset of clk_core alone, and accesses held past reg_ack
   test_d2_replay();
   test_d2_ended();
+  test_d5_kept();
+  test_d6_held();
 endtask
 
 // Resets in mid-traffic, and the first cycle after each
@@ -1769,4 +1773,333 @@ task automatic test_d3_short();
     check_registers_at_rest("after a one-edge reset of clk_core");
   end
   u_transport.source.auto_read_cells = 20;
+endtask
+
+// Four contexts filled while the payload class is stopped, then released at a
+// limit of 16 with D = 0. The drain serves contexts that hold cells in round
+// robin, at most 64 cells a walk, so no context is walked a second time while
+// another waits with cells.
+localparam int D4_BEATS = 200;
+
+task automatic test_d4_order();
+  int sets [2][4];
+
+  sets[0] = '{n_ctx - 17, n_ctx - 14, n_ctx - 11, n_ctx - 8};
+  sets[1] = '{0, 1, n_ctx - 2, n_ctx - 1};
+  u_dma.delay[0] = 0;
+  u_dma.delay[1] = 0;
+  foreach (sets[s]) begin
+    int contexts [4];
+    int turns [4][4];
+    int sent [4];
+    int run;
+    int run_ctx;
+    int waited;
+    int walks;
+    string order;
+    contexts = sets[s];
+    note($sformatf("%0d beats on each of contexts %0d, %0d, %0d and %0d with the payload class stopped, then a limit of 16",
+                   D4_BEATS, contexts[0], contexts[1], contexts[2], contexts[3]));
+
+    // Fill the four contexts in turn with the payload class stopped
+    enable_all();
+    set_limits(0, 16);
+    for (int b = 0; b < D4_BEATS; b++) begin
+      foreach (contexts[k]) begin
+        u_transport.source.push(7'(contexts[k]), 24'h40_0000 + 24'(contexts[k]), 7'd64, 1'b0);
+      end
+    end
+    settle("four contexts filled");
+    cycles(50);
+    foreach (contexts[k]) begin
+      if (model.cells_of(contexts[k]) != D4_BEATS) begin
+        fail($sformatf("context %0d holds %0d cells with the payload class stopped, %0d stored", contexts[k],
+                       model.cells_of(contexts[k]), D4_BEATS));
+      end
+      sent[k] = model.sent_of(contexts[k]);
+      foreach (contexts[j]) begin
+        turns[k][j] = 0;
+      end
+    end
+
+    // Release them and follow the walks, each a run of payload beats of one context
+    reg_write(PL_CREDIT_LIMIT, 32'd16);
+    run = 0;
+    run_ctx = -1;
+    waited = 0;
+    walks = 0;
+    order = "";
+    while (model.cells_of(contexts[0]) + model.cells_of(contexts[1]) + model.cells_of(contexts[2])
+           + model.cells_of(contexts[3]) != 0) begin
+      int held [4];
+      foreach (contexts[k]) begin
+        held[k] = model.cells_of(contexts[k]);
+      end
+      cycles(1);
+      waited++;
+      foreach (contexts[k]) begin
+        int delta;
+        delta = model.sent_of(contexts[k]) - sent[k];
+        sent[k] += delta;
+        if (delta > 0 && run_ctx != k) begin
+          walks++;
+          order = $sformatf("%s %0d", order, contexts[k]);
+          foreach (contexts[j]) begin
+            if (j != k && held[j] > 0) begin
+              turns[k][j]++;
+              if (turns[k][j] > 1) begin
+                fail($sformatf("round robin: context %0d walked a second time while context %0d waited with %0d cells, walks%s",
+                               contexts[k], contexts[j], held[j], order));
+              end
+            end
+            turns[j][k] = 0;
+          end
+          run = 0;
+          run_ctx = k;
+        end
+        if (delta > 0) begin
+          run += delta;
+          for (int j = 0; j < 4; j++) begin
+            if (j != k && held[j] > 0 && run > D1_WALK) begin
+              fail($sformatf("round robin: context %0d sent %0d payload beats in a row while context %0d held %0d cells",
+                             contexts[k], run, contexts[j], held[j]));
+            end
+          end
+        end
+      end
+      if (waited > 8 * D4_BEATS + 2000) begin
+        fail($sformatf("round robin: contexts %0d, %0d, %0d and %0d still hold %0d cells after %0d cycles", contexts[0],
+                       contexts[1], contexts[2], contexts[3], model.cells_of(contexts[0]) + model.cells_of(contexts[1])
+                       + model.cells_of(contexts[2]) + model.cells_of(contexts[3]), waited));
+      end
+    end
+    note($sformatf("%0d walks in %0d cycles:%s", walks, waited, order));
+    drain("four contexts in round robin");
+    for (int w = 0; w < 3; w++) begin
+      if (32 * w < n_ctx) begin
+        reg_write(CTX_ENABLE0 + w, 32'h0);
+      end
+    end
+  end
+  set_limits(16, 16);
+endtask
+
+// Move a time of a rst_n edge 30 ps clear of every clk_core edge, earlier
+function automatic real clear_of_core_edges(real t);
+  real phase;
+  phase = t - last_core_rise;
+  while (phase >= core_step) begin
+    phase = phase - core_step;
+  end
+  while (phase < 0.0) begin
+    phase = phase + core_step;
+  end
+  if (phase < 0.03) begin
+    return t - phase - 0.03;
+  end
+  if (phase > core_step - 0.03) begin
+    return t - (phase - (core_step - 0.03));
+  end
+  return t;
+endfunction
+
+// Place a pulse of rst_n by its fall and rise times, moved clear of clk_core edges
+task automatic place_pulse(real fall_ns, real rise_ns, output real fell, output real rose);
+  fell = clear_of_core_edges(fall_ns);
+  rose = clear_of_core_edges(rise_ns);
+  #(fell - $realtime);
+  rst_n = 1'b0;
+  #(rose - fell);
+  rst_n = 1'b1;
+endtask
+
+// A write acknowledged on clk_reg edge E0, then a reset of clk_core alone that
+// lies between E0 and E1. The requester sees reg_ack on E1 and drops reg_req
+// just after it, so reg_req is high when rst_n falls, and the write must stand
+// (Register port, Reset and the handshake).
+task automatic test_d5_kept();
+  real widths [6] = '{1.3, 1.48, 1.66, 1.84, 2.02, 2.2};
+  real leads [8] = '{0.2, 0.54, 0.89, 1.23, 1.57, 1.91, 2.26, 2.6};
+  int placements;
+  int lost;
+  string first_lost;
+
+  note("write of 40 acknowledged just before a reset of clk_core alone, at 48 placements of the pulse");
+  placements = 0;
+  lost = 0;
+  first_lost = "";
+  foreach (widths[w]) begin
+    foreach (leads[l]) begin
+      longint rises;
+      logic [31:0] value;
+      real ack_ns;
+      real fell;
+      real rose;
+      real drop_ns;
+      int edges;
+
+      reg_write(PL_CREDIT_LIMIT, 32'd30);
+      repeat (pick(0, 3)) @(posedge clk_reg);
+      rises = u_reg.ack_rises;
+      fork
+        begin
+          logic [31:0] ignored;
+          u_reg.access(1'b1, 8'(PL_CREDIT_LIMIT), 32'd40, ignored);
+          drop_ns = u_reg.drop_ns;
+        end
+        begin
+          @(posedge reg_ack);
+          ack_ns = $realtime;
+          place_pulse(ack_ns + reg_period - leads[l] - widths[w], ack_ns + reg_period - leads[l], fell, rose);
+        end
+      join
+      edges = int'(core_high_edge - core_low_edge);
+
+      // Let clk_core come up and carry out what is owed
+      repeat (6) @(posedge clk_reg);
+      if (u_reg.ack_rises - rises != 1) begin
+        fail($sformatf("short reset after reg_ack: reg_ack rose %0d times for one write", u_reg.ack_rises - rises));
+      end
+      reg_read(PL_CREDIT_LIMIT, value);
+      placements++;
+      if (rst_n !== 1'b1 || core_low_edge < 0 || edges < 1 || fell < ack_ns || rose > ack_ns + reg_period || drop_ns < rose) begin
+        fail($sformatf("bench: pulse from %0.3f to %0.3f ns sampled on %0d clk_core edges, reg_ack at %0.3f ns, reg_req fell at %0.3f ns",
+                       fell, rose, edges, ack_ns, drop_ns));
+      end
+      if (value === 32'd40) begin
+        apply_write(PL_CREDIT_LIMIT, 32'd40);
+      end else begin
+        lost++;
+        if (first_lost == "") begin
+          first_lost = $sformatf("reg_ack loaded at %0.3f ns, rst_n low from %0.3f to %0.3f ns (%0d clk_core edges), reg_req fell at %0.3f ns, PL_CREDIT_LIMIT reads %0d",
+                                 ack_ns, fell, rose, edges, drop_ns, value);
+        end
+      end
+    end
+  end
+  if (lost > 0) begin
+    fail($sformatf("short reset after reg_ack: write of 40 lost at %0d of %0d placements, though reg_req was high when rst_n fell; first: %s",
+                   lost, placements, first_lost));
+  end
+  note($sformatf("write of 40 stood at all %0d placements", placements));
+  set_limits(16, 16);
+  check_registers_at_rest("after the short resets");
+endtask
+
+// A read and a write whose reg_req is held six clk_reg edges past reg_ack, with
+// a reset of clk_core alone of 1.3 to 2.2 ns between edges E+1 and E+2 after
+// the edge E that loads reg_ack. One reg_ack, high until reg_req falls, and
+// none while reg_req is low (Register port, Handshake, Reset and the handshake).
+localparam int D6_HOLD = 6;
+localparam int D6_WATCH = 20;
+
+task automatic test_d6_held();
+  real offsets [5] = '{0.5, 2.0, 3.5, 5.0, 6.4};
+  real widths [2] = '{1.3, 2.2};
+
+  note($sformatf("reads and writes held %0d edges past reg_ack, a reset of clk_core alone in that time", D6_HOLD));
+  for (int kind = 0; kind < 2; kind++) begin
+    foreach (offsets[o]) begin
+      foreach (widths[w]) begin
+        bit we;
+        bit done;
+        longint rises;
+        int ack_count;
+        logic [31:0] rdata;
+        logic [31:0] value;
+        real ack_ns;
+        real fell;
+        real rose;
+        real drop_ns;
+        real fell_high_ns;
+        string what;
+
+        we = (kind == 1);
+        what = $sformatf("%s held %0d edges past reg_ack, rst_n low %0.1f ns from edge E+1 for %0.2f ns", we ? "write" : "read",
+                         D6_HOLD, offsets[o], widths[w]);
+        reg_write(PL_CREDIT_LIMIT, 32'd30);
+        repeat (pick(0, 3)) @(posedge clk_reg);
+        rises = u_reg.ack_rises;
+        done = 0;
+        ack_count = 0;
+        fell_high_ns = -1.0;
+        u_reg.hold_after_ack = D6_HOLD;
+        fork
+          begin
+            u_reg.access(we, 8'(PL_CREDIT_LIMIT), 32'd40, rdata);
+            drop_ns = u_reg.drop_ns;
+            done = 1;
+          end
+          begin
+            @(posedge reg_ack);
+            ack_ns = $realtime;
+            place_pulse(ack_ns + reg_period + offsets[o], ack_ns + reg_period + offsets[o] + widths[w], fell, rose);
+          end
+          begin
+            logic ack_before;
+            logic [31:0] rdata_at_ack;
+            int quiet;
+            ack_before = 1'b0;
+            rdata_at_ack = '0;
+            quiet = 0;
+            while (quiet < D6_WATCH) begin
+              logic req_at_edge;
+              @(posedge clk_reg);
+              #(0.1);
+              req_at_edge = reg_req;
+              if (reg_ack === 1'b1 && ack_before === 1'b1 && req_at_edge === 1'b1 && reg_rdata !== rdata_at_ack) begin
+                fail($sformatf("%s: reg_rdata changed from %h to %h at %0.1f ns while reg_ack and reg_req were high", what,
+                               rdata_at_ack, reg_rdata, $realtime));
+              end
+              if (reg_ack === 1'b1 && ack_before !== 1'b1) begin
+                ack_count++;
+                rdata_at_ack = reg_rdata;
+                if (req_at_edge !== 1'b1) begin
+                  fail($sformatf("%s: second reg_ack at %0.1f ns, after an edge that sampled reg_req low; %s (reg_ack loaded at %0.1f ns, rst_n low from %0.3f to %0.3f ns)",
+                                 what, $realtime,
+                                 (fell_high_ns >= 0.0) ? $sformatf("the first fell at %0.1f ns with reg_req high", fell_high_ns) : "the first fell after reg_req",
+                                 ack_ns, fell, rose));
+                end
+              end
+              if (reg_ack !== 1'b1 && ack_before === 1'b1 && req_at_edge === 1'b1 && fell_high_ns < 0.0) begin
+                fell_high_ns = $realtime;
+              end
+              ack_before = reg_ack;
+              if (done) begin
+                quiet++;
+              end
+            end
+          end
+        join
+        u_reg.hold_after_ack = 0;
+
+        // Judge the acknowledge, then the data
+        if (fell_high_ns >= 0.0 || ack_count != 1) begin
+          fail($sformatf("%s: %0d acknowledges, reg_ack fell at %0.1f ns with reg_req high (reg_ack loaded at %0.1f ns, rst_n low from %0.3f to %0.3f ns, reg_req fell at %0.1f ns)",
+                         what, ack_count, fell_high_ns, ack_ns, fell, rose, drop_ns));
+        end
+        if (u_reg.ack_rises - rises != 1) begin
+          fail($sformatf("%s: the requester saw reg_ack rise %0d times", what, u_reg.ack_rises - rises));
+        end
+        if (core_low_edge < 0 || core_high_edge <= core_low_edge || fell < ack_ns + reg_period || rose > ack_ns + 2.0 * reg_period) begin
+          fail($sformatf("bench: pulse from %0.3f to %0.3f ns, reg_ack loaded at %0.3f ns", fell, rose, ack_ns));
+        end
+        repeat (6) @(posedge clk_reg);
+        reg_read(PL_CREDIT_LIMIT, value);
+        if (!we && rdata !== 32'd30) begin
+          fail($sformatf("%s: read returned %0d, the register held 30 from the rise of reg_req to the rise of reg_ack", what, rdata));
+        end
+        if (we && value !== 32'd40) begin
+          fail($sformatf("%s: PL_CREDIT_LIMIT reads %0d, written 40; reg_req was high when rst_n fell, so the write must stand", what,
+                         value));
+        end
+        if (value === 32'd40) begin
+          apply_write(PL_CREDIT_LIMIT, 32'd40);
+        end
+      end
+    end
+  end
+  note("every held access acknowledged once");
+  set_limits(16, 16);
+  check_registers_at_rest("after the held accesses");
 endtask

@@ -11,9 +11,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/unit}
 shift $(( $# > 0 ? 1 : 0 ))
-# regs_held fails on every release so far and is run on its own (make
-# eco12-unit-misses), so that the default run judges the rest
-benches=" ${*:-freelist regs regs_sweep slice drain} "
+benches=" ${*:-freelist regs regs_sweep regs_held slice drain} "
 threads=${UNIT_THREADS:-2}
 rtl=$root/rtl
 models=$root/tb/models

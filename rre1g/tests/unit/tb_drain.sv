@@ -401,10 +401,9 @@ module tb_drain;
   endtask
 
   // Payload at a small limit: every context that holds cells is granted in
-  // turn, so none is passed over for want of credit. The pointer moves on the
-  // grant edge, after the next candidate is picked from the pointer before it,
-  // so the turn is not strict index order. A context still waits for the
-  // grants of every other holder twice at most.
+  // turn, so none is passed over for want of credit. The next candidate is
+  // picked after the one being granted, so a context waits for the grant of
+  // every other holder once at most.
   int rr_rounds;
   int rr_checked;
   int rr_worst;
@@ -456,7 +455,7 @@ module tb_drain;
             if (waiting[i] > rr_worst) begin
               rr_worst = waiting[i];
             end
-            if (waiting[i] > 2 * (holders_count - 1)) begin
+            if (waiting[i] > holders_count - 1) begin
               fail($sformatf("%s: context %0d passed over for %0d grants", what, holders[i], waiting[i]));
             end
           end

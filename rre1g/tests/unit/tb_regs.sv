@@ -7,7 +7,7 @@ module tb_regs;
   localparam int CORE_HALF = 571;
   localparam int REG_HALF = 5000;
   localparam int TIMEOUT_CYCLES = 200;
-  localparam logic [31:0] REVISION = 32'h0000_0102;
+  localparam logic [31:0] REVISION = 32'h0000_0103;
 
   logic clk_reg = 1'b0;
   logic clk_core = 1'b0;
@@ -102,7 +102,7 @@ module tb_regs;
     $display("ERROR %0t: %s", $time, msg);
   endtask
 
-  // Log clk_core accesses, the edges that take a clk_core reset, and reg_ack rises
+  // Log clk_core accesses, the edges that take a clk_core reset, and reg_ack edges
   typedef struct {
     time         at;
     logic        we;
@@ -112,8 +112,9 @@ module tb_regs;
 
   access_t access_log [$];
   time     ack_log [$];
+  time     ack_fall_log [$];
   time     clear_at;
-  time     release_at;
+  time     reset_start_at;
   logic    core_rst_last = 1'b0;
 
   always @(posedge clk_core) begin
@@ -123,19 +124,19 @@ module tb_regs;
     if (core_rst && !core_rst_last) begin
       clear_at = $time;
     end
-    if (!core_rst && core_rst_last) begin
-      release_at = $time;
-    end
     core_rst_last = core_rst;
   end
 
   always @(posedge reg_ack) ack_log.push_back($time);
+  always @(negedge reg_ack) ack_fall_log.push_back($time);
+  always @(posedge core_rst) reset_start_at = $time;
 
   task automatic clear_logs();
     access_log.delete();
     ack_log.delete();
+    ack_fall_log.delete();
     clear_at = 0;
-    release_at = 0;
+    reset_start_at = 0;
   endtask
 
   // Count accesses carried out after a time
@@ -161,17 +162,20 @@ module tb_regs;
   // Check no acknowledge in reset
   logic reg_rst_seen;
   int   core_rst_edges = 0;
+  logic ack_last_edge = 1'b0;
 
   // clk_reg sees a clk_core reset through a two-flop synchroniser, counted
   // from the first clk_core edge that takes it. An acknowledge from levels
-  // sampled before that edge can still rise on the second clk_reg edge and
-  // falls on the third, so reg_ack is checked from the fourth.
+  // sampled before that edge can still rise on the second clk_reg edge, so a
+  // rise of reg_ack is checked from the fourth. An acknowledge already high
+  // stays high until reg_req falls.
   always @(posedge clk_reg) begin
     reg_rst_seen <= reg_rst;
     core_rst_edges = core_rst_last ? core_rst_edges + 1 : 0;
-    if (core_rst_last && core_rst_edges > 3 && reg_ack) begin
-      fail("reg_ack high during a clk_core reset");
+    if (core_rst_last && core_rst_edges > 3 && reg_ack && !ack_last_edge) begin
+      fail("reg_ack rose during a clk_core reset");
     end
+    ack_last_edge = reg_ack;
   end
 
   always @(negedge clk_reg) begin
@@ -180,29 +184,28 @@ module tb_regs;
     end
   end
 
-  // Check four-phase protocol
+  // Check four-phase protocol. Only a clk_reg reset may drop reg_ack while
+  // reg_req is high; a reset of clk_core alone leaves it up.
   logic last_ack = 1'b0;
   logic last_req = 1'b0;
-  time  last_reset = 0;
+  time  last_reg_reset = 0;
 
   always @(posedge clk_reg) begin
     logic req_at_edge;
     req_at_edge = reg_req;
-    if (reg_rst || core_rst) begin
-      last_reset = $time;
+    if (reg_rst) begin
+      last_reg_reset = $time;
     end
     #200;
     if (reg_ack && !last_ack && !last_req) begin
       fail("reg_ack rose without a request");
     end
-    if (!reg_ack && last_ack && req_at_edge && $time - last_reset > 6 * 2 * REG_HALF) begin
+    if (!reg_ack && last_ack && req_at_edge && $time - last_reg_reset > 6 * 2 * REG_HALF) begin
       fail("reg_ack fell while reg_req was high");
     end
     last_ack = reg_ack;
     last_req = reg_req;
   end
-
-  always @(posedge core_rst) last_reset = $time;
 
   // Check registers held in reset
   logic core_rst_seen;
@@ -356,6 +359,9 @@ module tb_regs;
     endcase
   endtask
 
+  // Writes of phase 3 carried out again after a reset of clk_core alone
+  int phase3_replays;
+
   // Reset in one handshake phase, then finish as a requester would
   //   phase 0: reg_req just raised
   //   phase 1: clk_core has carried out the access, reg_ack still low
@@ -446,9 +452,10 @@ module tb_regs;
     end
     wait_reset_done();
 
-    // A request still held is a new access after reset. clk_reg learns of a
-    // clk_core reset through a synchroniser, so hold the request for a few
-    // cycles before looking at reg_ack.
+    // A request still held is carried out after the reset, or keeps the
+    // acknowledge it had. clk_reg learns of a clk_core reset through a
+    // synchroniser, so hold the request for a few cycles before looking at
+    // reg_ack.
     if (held) begin
       repeat (6) @(posedge clk_reg);
       #100;
@@ -463,7 +470,8 @@ module tb_regs;
     end
     wait_ack(1'b0, ok);
 
-    // Access in first cycle
+    // Access in first cycle. A write whose reg_req fell while reg_ack was
+    // still high may be carried out once more after a reset of clk_core alone.
     if (!we) begin
       expect_limit = 8'd16;
     end else if (held || domain == 2) begin
@@ -471,7 +479,19 @@ module tb_regs;
     end else begin
       expect_limit = 8'd16;
     end
-    read_check(8'h01, 32'(expect_limit), what);
+    if (we && phase == 3 && domain == 1) begin
+      raise(1'b0, 8'h01, 32'hdead_beef);
+      complete(rdata);
+      checks++;
+      if (rdata === 32'(value)) begin
+        phase3_replays++;
+      end else if (rdata !== 32'd16) begin
+        fail($sformatf("%s: read 0x01 gave 0x%08h, expected 0x%08h or 0x00000010", what, rdata, 32'(value)));
+      end
+      expect_limit = rdata[7:0];
+    end else begin
+      read_check(8'h01, 32'(expect_limit), what);
+    end
     if (pl_credit_limit !== expect_limit) begin
       fail($sformatf("%s: pl_credit_limit %0d, expected %0d", what, pl_credit_limit, expect_limit));
     end
@@ -481,11 +501,10 @@ module tb_regs;
   int replay_cases;
   int sweep_points;
   int sweep_before;
-  int sweep_after;
-  int sweep_within;
+  int sweep_held;
+  int sweep_between;
+  int sweep_ended;
   int sweep_replayed;
-  int sweep_lost;
-  int sweep_lost_held;
 
   // Pick a limit unlike both the reset value and the set-up value
   function automatic logic [7:0] pick_limit();
@@ -685,23 +704,25 @@ module tb_regs;
   endtask
 
   // Reset clk_core a given number of its edges after the raise of one access.
-  // The outcome is judged by where the first reset edge falls:
-  //   before reg_ack rose: the access is carried out after the reset
-  //   after reg_req fell: the access is not repeated
-  //   in between: a write is carried out again at most once, and must be if
-  //   reg_req is still high after the reset; a read is never repeated
-  // A requester that holds reg_req after reg_ack can see a second reg_ack for
-  // a new access on the request still high after the reset.
+  // The outcome is judged by where the reset falls in the handshake:
+  //   first reset edge before reg_ack rose: the access is carried out after
+  //   the reset
+  //   reset raised while reg_req is high: a write stands, a read acknowledged
+  //   before it is not carried out again
+  //   reset raised after reg_req fell, reg_ack still high: a write is carried
+  //   out again at most once, a read never
+  //   reset raised after reg_ack fell: the access is not repeated
+  // Every access is acknowledged exactly once, however long reg_req is held.
   task automatic sweep_point(logic we, int delay, int core_cycles, int hold);
     logic [7:0]  value;
     logic [7:0]  expect_limit;
     logic [31:0] rdata;
     time         drop_at;
     time         ack_at;
+    time         ack_fall_at;
     int          acks;
     int          after;
     int          after_ack;
-    int          unacknowledged;
     string       what;
 
     what = $sformatf("sweep, %0s held %0d edges, reset %0d edges after the raise for %0d cycles",
@@ -720,14 +741,15 @@ module tb_regs;
 
     // Count the acknowledges and the accesses after the reset edge
     acks = ack_log.size();
-    if (acks < 1 || acks > (hold == 0 ? 1 : 2) || clear_at == 0) begin
-      fail($sformatf("%s: reg_ack rose %0d times, reset edge at %0t", what, acks, clear_at));
+    if (acks != 1 || ack_fall_log.size() != 1 || clear_at == 0) begin
+      fail($sformatf("%s: reg_ack rose %0d times and fell %0d times, reset edge at %0t", what, acks,
+                     ack_fall_log.size(), clear_at));
       return;
     end
     ack_at = ack_log[0];
+    ack_fall_at = ack_fall_log[0];
     after = accesses_after(clear_at);
     after_ack = accesses_after(ack_at);
-    unacknowledged = after - (acks - 1);
     foreach (access_log[i]) begin
       if (access_log[i].at > clear_at && (access_log[i].we !== we || access_log[i].addr != (we ? 8'h01 : 8'h02)
                                           || (we && access_log[i].wdata[7:0] != value))) begin
@@ -735,43 +757,40 @@ module tb_regs;
                        access_log[i].we ? "write" : "read", access_log[i].addr, access_log[i].wdata));
       end
     end
+    if (after > 1) begin
+      fail($sformatf("%s: carried out %0d times after the reset", what, after));
+    end
 
-    // Judge by the class of the reset edge
+    // Judge by the place of the reset in the handshake
     expect_limit = 8'd16;
     if (clear_at < ack_at) begin
       sweep_before++;
       if (we) begin
         expect_limit = value;
-        if (after < 1 || unacknowledged > 1) begin
-          fail($sformatf("%s: reset before reg_ack, %0d writes after it, %0d acknowledges", what, after, acks));
-        end
-      end else if (after - after_ack > 1 || after_ack > acks - 1
-                   || rdata !== (after > after_ack ? 32'd16 : 32'h5a)) begin
+      end else if (after_ack > 0 || rdata !== (after > 0 ? 32'd16 : 32'h5a)) begin
         fail($sformatf("%s: reset before reg_ack, %0d reads after it, %0d after reg_ack, data 0x%08h",
                        what, after, after_ack, rdata));
       end
-    end else if (clear_at > drop_at) begin
-      sweep_after++;
+    end else if (reset_start_at < drop_at) begin
+      sweep_held++;
+      if (we) begin
+        expect_limit = value;
+      end else if (after > 0) begin
+        fail($sformatf("%s: read acknowledged before the reset carried out again", what));
+      end
+    end else if (reset_start_at > ack_fall_at) begin
+      sweep_ended++;
       if (after != 0) begin
-        fail($sformatf("%s: reset after reg_req fell, access carried out again", what));
+        fail($sformatf("%s: reset after the handshake ended, access carried out again", what));
       end
     end else begin
-      sweep_within++;
-      if (!we && after_ack > acks - 1) begin
-        fail($sformatf("%s: read carried out again with no acknowledge", what));
-      end
-      if (we && unacknowledged > 1) begin
-        fail($sformatf("%s: %0d writes after the reset, %0d acknowledges", what, after, acks));
+      sweep_between++;
+      if (!we && after > 0) begin
+        fail($sformatf("%s: read carried out again after reg_req fell", what));
       end
       if (we && after > 0) begin
         expect_limit = value;
         sweep_replayed++;
-      end else if (we) begin
-        sweep_lost++;
-        if (release_at < drop_at) begin
-          sweep_lost_held++;
-          fail($sformatf("%s: write lost, reg_req fell at %0t after the reset ended at %0t", what, drop_at, release_at));
-        end
       end
     end
     if (pl_credit_limit !== expect_limit) begin
@@ -793,12 +812,13 @@ module tb_regs;
         sweep_point(1'b0, delay, length == 0 ? 3 : 40, hold);
       end
     end
-    $display("%0t: %0d sweep points, reset edge before reg_ack %0d, after reg_req fell %0d, in between %0d",
-             $time, sweep_points, sweep_before, sweep_after, sweep_within);
-    $display("%0t: writes with the reset edge in between: carried out again %0d, lost %0d (%0d with reg_req still high after the reset)",
-             $time, sweep_replayed, sweep_lost, sweep_lost_held);
+    $display("%0t: %0d sweep points, reset edge before reg_ack %0d, reset with reg_req high %0d, after reg_req fell %0d, after reg_ack fell %0d",
+             $time, sweep_points, sweep_before, sweep_held, sweep_between, sweep_ended);
+    $display("%0t: writes with the reset after reg_req fell and before reg_ack fell: carried out again %0d", $time,
+             sweep_replayed);
     $display("accesses %0d, checked reads %0d, sweep points %0d, errors %0d", accesses, checks, sweep_points, errors);
-    if (errors == 0 && sweep_points == 4 * edges && sweep_before > 0 && sweep_after > 0 && sweep_within > 0) begin
+    if (errors == 0 && sweep_points == 4 * edges && sweep_before > 0 && sweep_held > 0 && sweep_between > 0
+        && sweep_ended > 0) begin
       $display("PASS");
     end else begin
       $display("FAIL");
@@ -935,7 +955,8 @@ module tb_regs;
         end
       end
     end
-    $display("%0t: %0d reset scenarios run", $time, scenarios);
+    $display("%0t: %0d reset scenarios run, %0d phase 3 writes carried out again after a reset of clk_core alone", $time,
+             scenarios, phase3_replays);
 
     // Replay across a clk_core reset
     replay_stale_write(3, 1'b0);
