@@ -36,6 +36,7 @@ r13-unit: $(R13_SRC)/.patched
 define R13_ERRATA_TABLE
 d4_order|round robin: context [0-9]+ walked a second time while context [0-9]+ waited with [0-9]+ cells
 d5_kept|short reset after reg_ack: write of 40 lost at [0-9]+ of [0-9]+ placements
+d5_quick|quick requester, short reset after reg_ack: write of 40 lost at [0-9]+ of [0-9]+ placements
 d6_held|held 6 edges past reg_ack, .*: second reg_ack at [0-9.]+ ns, after an edge that sampled reg_req low
 endef
 export R13_ERRATA_TABLE

@@ -103,7 +103,11 @@ module rre_regs #(
   // reset a done from the dropped request can still be on its way back and
   // end the next access early. clk_core carries out a request well within one
   // clk_reg cycle, so the data taken is still that of the next access.
-  assign start  = reg_req && !req_q && !ack_q && !done_sync && !replay_q;
+  // After a write, hold the next access while the delayed acknowledges can
+  // still set the replay flag, so that a replay carries out the write's own
+  // fields. Reads do not wait.
+  assign start  = reg_req && !req_q && !ack_q && !done_sync && !replay_q &&
+                  !(req_we_q && (ack_last_q || ack_earlier_q));
   assign rerun  = replay_q && !req_q && !done_sync;
   assign finish = req_q && done_sync;
 

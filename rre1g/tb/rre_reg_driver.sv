@@ -24,6 +24,9 @@ module rre_reg_driver (
   int timeout_cycles = 400;
   longint accesses = 0;
 
+  // Quick requester
+  bit quick_start = 0;
+
   // Times of the last access: reg_ack seen high, reg_req dropped, reg_ack seen low
   real    ack_ns = 0.0;
   real    drop_ns = 0.0;
@@ -47,7 +50,12 @@ module rre_reg_driver (
     int waited;
     rdata = '0;
     acks_seen = 0;
-    @(posedge clk);
+
+    // Raise reg_req after the next edge. A quick requester raises it after the
+    // edge on which the last access saw reg_ack low, one edge earlier.
+    if (!(quick_start && accesses > 0 && $realtime == end_ns)) begin
+      @(posedge clk);
+    end
     #(DRIVE_SKEW);
     reg_req = 1'b1;
     reg_we = we;

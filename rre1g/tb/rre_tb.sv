@@ -1133,6 +1133,7 @@ module rre_tb;
       "d3_short": test_d3_short();
       "d4_order": test_d4_order();
       "d5_kept": test_d5_kept();
+      "d5_quick": test_d5_quick();
       "d6_held": test_d6_held();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -934,6 +934,7 @@ task automatic test_regs();
   test_d2_replay();
   test_d2_ended();
   test_d5_kept();
+  test_d5_quick();
   test_d6_held();
 endtask
 
@@ -1984,6 +1985,89 @@ task automatic test_d5_kept();
   note($sformatf("write of 40 stood at all %0d placements", placements));
   set_limits(16, 16);
   check_registers_at_rest("after the short resets");
+endtask
+
+// The write of d5_kept from a quick requester, which raises a read of the same
+// register on the edge on which it sees reg_ack low. clk_reg can see the reset
+// of clk_core on that edge's successor, the edge on which the read starts. The
+// write must stand and the read must return it (Register port, Reset and the
+// handshake).
+task automatic test_d5_quick();
+  real widths [6] = '{1.3, 1.48, 1.66, 1.84, 2.02, 2.2};
+  real leads [8] = '{0.2, 0.54, 0.89, 1.23, 1.57, 1.91, 2.26, 2.6};
+  int placements;
+  int lost;
+  string first_lost;
+
+  note("write of 40 and a read at once from a quick requester, a reset of clk_core alone after reg_ack, at 48 placements");
+  placements = 0;
+  lost = 0;
+  first_lost = "";
+  u_reg.quick_start = 1;
+  foreach (widths[w]) begin
+    foreach (leads[l]) begin
+      longint rises;
+      logic [31:0] read_value;
+      logic [31:0] value;
+      real ack_ns;
+      real fell;
+      real rose;
+      real drop_ns;
+      real read_ns;
+      int edges;
+
+      reg_write(PL_CREDIT_LIMIT, 32'd30);
+      repeat (pick(0, 3)) @(posedge clk_reg);
+      rises = u_reg.ack_rises;
+      fork
+        begin
+          logic [31:0] ignored;
+          u_reg.access(1'b1, 8'(PL_CREDIT_LIMIT), 32'd40, ignored);
+          drop_ns = u_reg.drop_ns;
+          u_reg.access(1'b0, 8'(PL_CREDIT_LIMIT), 32'd0, read_value);
+          read_ns = u_reg.ack_ns;
+        end
+        begin
+          @(posedge reg_ack);
+          ack_ns = $realtime;
+          place_pulse(ack_ns + reg_period - leads[l] - widths[w], ack_ns + reg_period - leads[l], fell, rose);
+        end
+      join
+      edges = int'(core_high_edge - core_low_edge);
+
+      // Judge the port, then read the register once more
+      repeat (6) @(posedge clk_reg);
+      if (u_reg.ack_rises - rises != 2) begin
+        fail($sformatf("quick requester: reg_ack rose %0d times for a write and a read", u_reg.ack_rises - rises));
+      end
+      if (rst_n !== 1'b1 || core_low_edge < 0 || edges < 1 || fell < ack_ns || rose > ack_ns + reg_period || drop_ns < rose) begin
+        fail($sformatf("bench: pulse from %0.3f to %0.3f ns sampled on %0d clk_core edges, reg_ack at %0.3f ns, reg_req fell at %0.3f ns",
+                       fell, rose, edges, ack_ns, drop_ns));
+      end
+      reg_read(PL_CREDIT_LIMIT, value);
+      placements++;
+      if (value === 32'd40 && read_value === 32'd40) begin
+        apply_write(PL_CREDIT_LIMIT, 32'd40);
+      end else begin
+        if (value === 32'd40) begin
+          apply_write(PL_CREDIT_LIMIT, 32'd40);
+        end
+        lost++;
+        if (first_lost == "") begin
+          first_lost = $sformatf("reg_ack loaded at %0.3f ns, rst_n low from %0.3f to %0.3f ns (%0d clk_core edges), reg_req fell at %0.3f ns, the read returned %0d at %0.3f ns, PL_CREDIT_LIMIT then reads %0d",
+                                 ack_ns, fell, rose, edges, drop_ns, read_value, read_ns, value);
+        end
+      end
+    end
+  end
+  u_reg.quick_start = 0;
+  if (lost > 0) begin
+    fail($sformatf("quick requester, short reset after reg_ack: write of 40 lost at %0d of %0d placements, though reg_req was high when rst_n fell; first: %s",
+                   lost, placements, first_lost));
+  end
+  note($sformatf("write of 40 stood and was read at once at all %0d placements", placements));
+  set_limits(16, 16);
+  check_registers_at_rest("after the quick requester");
 endtask
 
 // A read and a write whose reg_req is held six clk_reg edges past reg_ack, with

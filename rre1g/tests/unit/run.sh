@@ -5,13 +5,13 @@
 # Builds each bench with Verilator, runs it, and prints PASS or FAIL a test.
 # A run passes only when it exits 0, prints PASS and prints no ERROR or FAIL.
 # BENCH names limit the run to those benches: freelist, regs, regs_sweep,
-# regs_held, slice, drain.
+# regs_held, regs_quick, slice, drain.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/unit}
 shift $(( $# > 0 ? 1 : 0 ))
-benches=" ${*:-freelist regs regs_sweep regs_held slice drain} "
+benches=" ${*:-freelist regs regs_sweep regs_held regs_quick slice drain} "
 threads=${UNIT_THREADS:-2}
 rtl=$root/rtl
 models=$root/tb/models
@@ -71,7 +71,7 @@ if wanted freelist; then
 fi
 
 # Register port, three seeds at four clock phases
-if wanted regs || wanted regs_sweep || wanted regs_held; then
+if wanted regs || wanted regs_sweep || wanted regs_held || wanted regs_quick; then
   build_bench regs --top-module tb_regs "$unit/tb_regs.sv" \
     "$rtl/rre_regs.sv" "$rtl/rre_revision.sv" "$rtl/rre_sync.sv" "$rtl/rre_reset_sync.sv"
 fi
@@ -94,6 +94,13 @@ fi
 if wanted regs_held; then
   for hold in 3 12; do
     run_test "regs_held${hold}_offset571" "$build/obj_regs/Vtb_regs" +sweep +hold=$hold +seed=1 +offset=571
+  done
+fi
+
+# Register port, a read raised right after a write, with a clk_core reset swept over both
+if wanted regs_quick; then
+  for offset in 0 571; do
+    run_test "regs_quick_offset$offset" "$build/obj_regs/Vtb_regs" +quick +seed=1 +offset=$offset
   done
 fi
 

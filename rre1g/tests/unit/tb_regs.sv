@@ -825,6 +825,133 @@ module tb_regs;
     end
   endtask
 
+  // A write finished as finish_fast does, then a read of the same register
+  // raised at once after the edge that shows reg_ack low (early) or after the
+  // next edge, with a reset of clk_core a given number of its edges after the
+  // write's raise. The read must see every write that stands, and a write
+  // replayed after the reset must be carried out before it.
+  int quick_points;
+  int quick_before;
+  int quick_held;
+  int quick_between;
+  int quick_ended;
+
+  task automatic quick_point(int delay, int core_cycles, bit early);
+    logic [7:0]  value;
+    logic [7:0]  expect_limit;
+    logic [31:0] rdata;
+    logic [31:0] expect_rdata;
+    logic [31:0] unused;
+    time         drop_at;
+    time         read_at;
+    time         replay_at;
+    string       what;
+
+    what = $sformatf("quick read after a write, raised an edge after reg_ack is seen low, reset %0d edges after the write's raise for %0d cycles",
+                     delay, core_cycles);
+    if (early) begin
+      what = $sformatf("quick read after a write, raised as soon as reg_ack is seen low, reset %0d edges after the write's raise for %0d cycles",
+                       delay, core_cycles);
+    end
+    quick_points++;
+    if ($test$plusargs("verbose")) begin
+      $display("%0t: %s", $time, what);
+    end
+    set_limits();
+    value = pick_limit();
+    clear_logs();
+    raise(1'b1, 8'h01, 32'(value));
+    start_core_reset(delay, core_cycles);
+    finish_fast(unused, drop_at);
+
+    // Raise the read at once or on the next edge
+    if (!early) begin
+      @(posedge clk_reg);
+      #100;
+    end
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 8'h01;
+    reg_wdata = 32'hdead_beef;
+    complete(rdata);
+    settle();
+
+    // Find the read's access and any write carried out after the reset edge
+    if (ack_log.size() != 2 || ack_fall_log.size() != 2 || clear_at == 0) begin
+      fail($sformatf("%s: reg_ack rose %0d times and fell %0d times, reset edge at %0t", what, ack_log.size(),
+                     ack_fall_log.size(), clear_at));
+      return;
+    end
+    read_at = 0;
+    replay_at = 0;
+    foreach (access_log[i]) begin
+      if (!access_log[i].we && access_log[i].at < ack_log[1]) begin
+        read_at = access_log[i].at;
+      end
+      if (access_log[i].we && access_log[i].at > clear_at) begin
+        if (access_log[i].addr != 8'h01 || access_log[i].wdata[7:0] != value || replay_at != 0) begin
+          fail($sformatf("%s: write after the reset is 0x%02h, data 0x%08h", what, access_log[i].addr, access_log[i].wdata));
+        end
+        replay_at = access_log[i].at;
+      end
+    end
+    if (read_at == 0) begin
+      fail($sformatf("%s: read not carried out before its reg_ack", what));
+      return;
+    end
+    if (replay_at != 0 && replay_at > read_at) begin
+      fail($sformatf("%s: read carried out at %0t, before the write's replay at %0t", what, read_at, replay_at));
+    end
+
+    // Judge by the place of the reset in the write's handshake
+    if (clear_at < ack_log[0]) begin
+      quick_before++;
+      expect_limit = value;
+    end else if (reset_start_at < drop_at) begin
+      quick_held++;
+      expect_limit = value;
+    end else if (reset_start_at > ack_fall_log[0]) begin
+      quick_ended++;
+      expect_limit = 8'd16;
+      if (replay_at != 0) begin
+        fail($sformatf("%s: reset after the handshake ended, write carried out again", what));
+      end
+    end else begin
+      quick_between++;
+      expect_limit = (replay_at != 0) ? value : 8'd16;
+    end
+    expect_rdata = (read_at < clear_at || expect_limit == value) ? 32'(value) : 32'd16;
+    if (rdata !== expect_rdata) begin
+      fail($sformatf("%s: read gave 0x%08h, expected 0x%08h (write data 0x%02h)", what, rdata, expect_rdata, value));
+    end
+    if (pl_credit_limit !== expect_limit) begin
+      fail($sformatf("%s: PL_CREDIT_LIMIT %0d, expected %0d", what, pl_credit_limit, expect_limit));
+    end
+  endtask
+
+  // Sweep the reset over the write and the read that follows it, for both
+  // requesters and both reset lengths
+  task automatic run_quick();
+    int edges;
+    edges = 9 * 10;
+    $display("%0t: quick read after a write, %0d reset edges", $time, edges);
+    for (int early = 0; early < 2; early++) begin
+      for (int length = 0; length < 2; length++) begin
+        for (int delay = 0; delay < edges; delay++) begin
+          quick_point(delay, length == 0 ? 3 : 40, early[0]);
+        end
+      end
+    end
+    $display("%0t: %0d points, reset edge before reg_ack %0d, reset with reg_req high %0d, after reg_req fell %0d, after reg_ack fell %0d",
+             $time, quick_points, quick_before, quick_held, quick_between, quick_ended);
+    $display("accesses %0d, quick points %0d, errors %0d", accesses, quick_points, errors);
+    if (errors == 0 && quick_points == 4 * edges && quick_before > 0 && quick_held > 0 && quick_ended > 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+  endtask
+
   initial begin
     int seed;
     int hold;
@@ -848,6 +975,10 @@ module tb_regs;
         hold = 0;
       end
       run_sweep(hold);
+      $finish;
+    end
+    if ($test$plusargs("quick")) begin
+      run_quick();
       $finish;
     end
 
