@@ -153,8 +153,8 @@ Registers
 
 The register port runs on ``clk_reg`` with a request and acknowledge handshake.
 The register map and the handshake are in the interface specification, Register port.
-Your requester must drop ``reg_req`` on the first ``clk_reg`` edge on which it sees ``reg_ack``.
-A requester that holds it longer can be acknowledged a second time after ``reg_req`` falls, when a reset of ``clk_core`` alone lands in that time (the release notes, errata, all releases).
+Your requester may hold ``reg_req`` as long as it needs after ``reg_ack`` rises, and gets one acknowledge an access, also across a reset of ``clk_core`` alone.
+After a write the block takes the next access no earlier than the third ``clk_reg`` edge after ``reg_ack`` falls.
 
 Revision
 ^^^^^^^^

@@ -454,6 +454,7 @@ Order
 * The completions of one context leave in the order of its reads.
 * Payload of a context may leave before an earlier read's completion of that context, since the two classes have their own credits.
 * Order between contexts is otherwise free. The drain serves contexts that hold cells in round robin, at most 64 cells in one walk.
+  Each context that holds cells is walked once a round, in rising context number after the one last granted, wrapping round. A context that is still writing back its previous walk when its turn comes waits for the next round.
 
 Credits
 ^^^^^^^
@@ -521,24 +522,23 @@ The port uses a four-phase handshake on ``clk_reg``:
 ``reg_ack`` never rises while ``reg_req`` is low.
 A write has taken effect in ``clk_core`` when ``reg_ack`` rises, so a read that follows returns the written value.
 A read returns the register's value on one ``clk_core`` edge between the rise of ``reg_req`` and the rise of ``reg_ack``.
-The time an access takes is not specified. The requester waits for ``reg_ack``.
-Drop ``reg_req`` on the first ``clk_reg`` edge on which you see ``reg_ack``.
-In every release so far, a requester that holds ``reg_req`` three or more edges longer can see a second ``reg_ack`` rise after ``reg_req`` fell, when a reset of ``clk_core`` alone lands in that time (the release notes, errata).
+The time an access takes is not specified. The requester waits for ``reg_ack``, and may hold ``reg_req`` for as long as it needs after ``reg_ack`` rises.
+Each access is acknowledged once: ``reg_ack`` stays high until the block samples ``reg_req`` low.
+After a write, the block takes the next access no earlier than the third ``clk_reg`` edge after ``reg_ack`` falls. Reads are not delayed.
 
 Reset and the handshake
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 * While ``clk_reg``'s domain is in reset, ``reg_ack`` is low and no access is taken.
-* While ``clk_core``'s domain is in reset, no access is carried out. ``reg_ack`` does not rise then, except for a write that ``clk_core`` carried out just before the reset (see below).
-* ``reg_req`` that is still high, or is raised, after the reset ends is a new access. It is carried out and acknowledged normally. This holds when ``reg_req`` rises on the first edge of ``clk_reg`` after ``rst_n`` rises.
-* A requester that holds ``reg_req`` through a reset therefore sees its access carried out after the reset, even if the block had carried it out and acknowledged it before. A write is then applied twice, and the second one stands.
-* An access whose ``reg_req`` fell before the reset is not repeated. If both domains reset, its effect is lost with the other registers.
-* After a reset of ``clk_core`` alone, an access whose ``reg_req`` is still high is carried out in ``clk_core`` after that reset, even if it had been carried out before, and is acknowledged once. An access already completed at the port may be carried out a second time after that reset.
-* A write that ``clk_core`` carried out just before a reset of ``clk_core`` alone can be acknowledged from levels that the register port sampled before the reset, so ``reg_ack`` can rise after the register has been cleared.
-  The block then carries the write out once more when ``clk_core`` is up, with no second acknowledge.
+* While ``clk_core``'s domain is in reset, no access is carried out. ``reg_ack`` can still rise then for an access that ``clk_core`` carried out just before the reset, from levels that the port sampled before it, and a read then returns the value it read before the reset.
+* After a reset of both domains, or of ``clk_reg`` alone, ``reg_req`` that is still high, or is raised, after the reset ends is a new access. It is carried out and acknowledged normally. This holds when ``reg_req`` rises on the first edge of ``clk_reg`` after ``rst_n`` rises.
+* If both domains reset, a write whose ``reg_req`` falls before ``clk_reg``'s domain works again is lost with the other registers, even if ``reg_ack`` rose.
+* A reset of ``clk_core`` alone leaves ``reg_ack`` and ``reg_rdata`` as they are. An access that was acknowledged keeps ``reg_ack`` high, and a read keeps its data, until ``reg_req`` falls, and it is not taken as a new access. An access not yet acknowledged is acknowledged once, either early in the reset as above or once ``clk_core`` has carried it out after the reset.
+* After a reset of ``clk_core`` alone, a write whose ``reg_req`` is high when ``rst_n`` falls stands, whenever ``reg_req`` falls.
+  If ``clk_core`` had carried it out before the reset, the block carries it out once more when ``clk_core`` is up, with no second acknowledge.
   It starts no other access before that, and the next access keeps its own address and data.
-  A write whose handshake had ended (``reg_req`` and ``reg_ack`` both low) before the reset is not repeated, so its register reads the reset value.
-  Changed in 1.2: in 1.0 and 1.1 such a write is lost. ``reg_ack`` rises and then falls while ``reg_req`` is still high, you drop ``reg_req``, and the register reads its reset value.
+* After a reset of ``clk_core`` alone, a write whose handshake had ended before ``rst_n`` fell is not repeated, and its register reads the reset value.
+  A write whose ``reg_req`` fell before ``rst_n`` fell, while ``reg_ack`` was still high, may be carried out once more, so its register reads either value.
 * After a reset of ``clk_reg`` alone, an access whose ``reg_req`` is still high is carried out again and acknowledged once, with the read data of the new access.
 * The port never waits for a ``reg_req`` fall that the requester has no reason to make: a reset in any phase of the handshake leaves the port able to complete the next access.
 
@@ -674,7 +674,7 @@ Enable bits of contexts ``N_CTX`` and above read 0 and ignore writes.
      - [15:0]
      - completion credit returns with none outstanding; saturates at 0xFFFF
 
-``REVISION`` reads 0x0000_0102 (major 1, minor 2) in release 1.2, and 0x0000_0101 in release 1.1.
+``REVISION`` reads 0x0000_0103 (major 1, minor 3) in release 1.3, 0x0000_0102 in release 1.2 and 0x0000_0101 in release 1.1.
 In release 1.0, address 0x03 is unmapped and reads 0.
 The value is set in metal, so a metal-only revision of the layout can change it.
 
