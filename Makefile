@@ -219,6 +219,7 @@ include mk/rre1g_trial.mk
 include tools/rre1g_bench.mk
 include tools/rre1g_mutants.mk
 include mk/r13_src.mk
+include mk/r13_flow.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -272,6 +273,7 @@ unit:
 # CI: every step runs; .ci/run counts the steps that pass and fail
 CI_STEPS := function eco-function ci-place early-placed eqcheck-placed withdrawn xcheck xcheck-case unit ir-map-cases eco-unit revision-check-cases revision-mutants \
   eco12-function eco12-unit eco12-unit-misses eco12-xcheck errata fix12-mutants \
+  r13-function r13-unit r13-errata r13-xcheck fix13-mutants \
   rre1g-rtl-check rre1g-rtl-check-case rre1g-function rre1g-bench-bound-case rre1g-bench-sweep rre1g-errata rre1g-mutants \
   rre1g-paths-cases
 ci:

@@ -32,8 +32,16 @@ set place_density 0.60
 # Seed of the placer, fixed so that runs repeat
 set place_seed 1
 
+# Routing demand over capacity that the placer swells cells towards. Its own
+# default (1.0) unless PLACE_ROUTE_TARGET sets a lower one for a run that
+# overflows global routing with it
+set route_target {}
+if {[info exists ::env(PLACE_ROUTE_TARGET)] && $::env(PLACE_ROUTE_TARGET) ne ""} {
+  set route_target [list -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET)]
+}
+
 global_placement -timing_driven -routability_driven \
-  -density $place_density -random_seed $place_seed
+  -density $place_density -random_seed $place_seed {*}$route_target
 
 # Drop the cap after global placement. The edge cells beside the link RAMs lie
 # under it, and the detailed placer refuses fixed cells under a blockage

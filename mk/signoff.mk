@@ -9,8 +9,9 @@ SIGNOFF_RUN_STEPS ?=
 SIGNOFF_RUN_DRY ?= 0
 FINAL_NETLIST ?= $(FINAL_DIR)/rre.v
 FINAL_ODB ?= $(PNR_BUILD)/11_final.odb
-# Synthesised netlist that the withdrawn-shape check reads with the layout's
+# Synthesised and stitched netlists that the withdrawn-shape check reads with the layout's
 WITHDRAWN_SYNTH ?= $(NETLIST)
+WITHDRAWN_STITCHED ?= $(PNR_BUILD)/6_scan_stitch.v
 
 # Release 1.1: the ECO layout, with its views, reports and sign-off beside it
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff-release
@@ -33,7 +34,19 @@ ECO12_CHECK_VARS = FINAL_DIR=$(ECO12_FINAL) FINAL_ODB=$(ECO12_FINAL_ODB) REPORTS
   CORRELATION_OUT=$(ECO12_BUILD)/correlation HANDOFF_DIR=$(ECO12_BUILD)/handoff \
   SPARES_USED=$(ECO12_REPORTS)/spares_used.txt
 
-.PHONY: signoff signoff-1.0 signoff-1.1 check-final withdrawn-final utilisation-final handoff
+# Release 1.3: a new layout run, with its views, reports and sign-off beside it
+R13_SIGNOFF_OUT ?= $(R13_BUILD)/signoff-release
+R13_SIGNOFF_RUN_DIR ?= $(R13_BUILD)/signoff-run
+R13_FINAL_ODB ?= $(R13_PNR)/11_final.odb
+R13_CHECK_VARS = FINAL_DIR=$(R13_FINAL) FINAL_ODB=$(R13_FINAL_ODB) REPORTS=$(R13_REPORTS) LOGS=$(R13_LOGS) \
+  NETLIST=$(R13_NETLIST) VIEWS_IN=$(R13_FINAL_ODB) VIEWS_DIR=$(R13_BUILD)/views VIEWS_SCRATCH=$(R13_BUILD)/views-check \
+  WITHDRAWN_SYNTH=$(R13_NETLIST) WITHDRAWN_STITCHED=$(R13_PNR)/6_scan_stitch.v \
+  SCAN_ORDER_CTS=$(R13_PNR)/8_cts.odb SCAN_ORDER_CASE_DIR=$(R13_BUILD)/scan-order-cases \
+  HOLD_BEFORE=$(R13_PNR)/8_scan_order.def HOLD_OUT=$(R13_BUILD)/hold \
+  CORRELATION_FLOW_DEF=$(R13_PNR)/10_hold.def CORRELATION_FLOW_SPEF=$(R13_PNR)/10_hold.spef \
+  CORRELATION_OUT=$(R13_BUILD)/correlation HANDOFF_DIR=$(R13_BUILD)/handoff
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 check-final withdrawn-final utilisation-final handoff
 
 # The driver gets make as MAKE_COMMAND, not MAKE: a line that names MAKE runs
 # under make -n too, which would start the whole sign-off
@@ -42,8 +55,18 @@ signoff_run = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) SIGNOFF="$(SIGNOFF)" \
   SIGNOFF_RUN_STEPS="$(SIGNOFF_RUN_STEPS)" SIGNOFF_RUN_DRY=$(SIGNOFF_RUN_DRY) \
   MAKE="$(MAKE_COMMAND)" scripts/signoff_run.sh
 
-# Release 1.2: the 1.0 layout, the 1.1 and 1.2 ECOs on it, and the checks on the 1.2 layout
+# Release 1.3: synthesis of the 1.3 sources, the layout run, and the checks on it
 signoff:
+	SIGNOFF_RELEASE=1.3 SIGNOFF_CONFIG=signoff/rre13.toml \
+	  SIGNOFF_FINAL_DIR=$(R13_FINAL) SIGNOFF_FINAL_NETLIST=$(R13_FINAL)/rre.v \
+	  SIGNOFF_SCAN_NETLIST=$(R13_PNR)/11_final.v SIGNOFF_SCAN_CHAINS=$(R13_PNR)/8_scan_order.chains \
+	  SIGNOFF_SCAN_BUILD=$(R13_BUILD)/scan_flush \
+	  SIGNOFF_RELEASE_OUT=$(R13_SIGNOFF_OUT) SIGNOFF_RUN_DIR=$(R13_SIGNOFF_RUN_DIR) \
+	  SIGNOFF_CHECK_VARS="$(R13_CHECK_VARS)" $(signoff_run)
+
+# Release 1.2 as it was signed off: the 1.0 layout, the 1.1 and 1.2 ECOs on
+# it, and the checks on the 1.2 layout
+signoff-1.2:
 	SIGNOFF_RELEASE=1.2 SIGNOFF_CONFIG=signoff/rre_eco12.toml \
 	  SIGNOFF_FINAL_DIR=$(ECO12_FINAL) SIGNOFF_FINAL_NETLIST=$(ECO12_FINAL)/rre.v \
 	  SIGNOFF_SCAN_NETLIST=$(ECO12_PNR)/m4_final.v SIGNOFF_SCAN_CHAINS=$(ECO_PNR)/e2_spares.chains \
@@ -91,9 +114,9 @@ check-final: scripts/check_floorplan.tcl
 
 withdrawn-final: withdrawn-cases
 	$(call final_built,$(WITHDRAWN_SYNTH))
-	$(call final_built,$(PNR_BUILD)/6_scan_stitch.v)
+	$(call final_built,$(WITHDRAWN_STITCHED))
 	$(call final_built,$(FINAL_NETLIST))
-	tclsh scripts/check_withdrawn.tcl $(WITHDRAWN_SYNTH) $(PNR_BUILD)/6_scan_stitch.v $(FINAL_NETLIST)
+	tclsh scripts/check_withdrawn.tcl $(WITHDRAWN_SYNTH) $(WITHDRAWN_STITCHED) $(FINAL_NETLIST)
 
 utilisation-final: scripts/utilisation.tcl
 	$(call final_built,$(FINAL_ODB))

@@ -43,8 +43,13 @@ case $release in
       clock-report hold-breakdown views-cases handoff ir-map correlation revision-check)
     layout_steps="build eco eco12"
     ;;
+  1.3)
+    all_steps=(r13 views signoff floorplan scan-order-cases scan-flush xcheck slvt withdrawn utilisation
+      clock-report hold-breakdown views-cases handoff ir-map correlation revision-check)
+    layout_steps=r13
+    ;;
   *)
-    echo "signoff-run: FAIL: no release $release (1.0, 1.1 or 1.2)"
+    echo "signoff-run: FAIL: no release $release (1.0, 1.1, 1.2 or 1.3)"
     exit 1
     ;;
 esac
@@ -53,7 +58,7 @@ esac
 declare -A needs=([eco]=build [eco12]="build eco" [views-cases]="$layout_steps views" [handoff]="$layout_steps views")
 for name in "${all_steps[@]}"; do
   case $name in
-    build | eco | eco12 | views-cases | handoff) ;;
+    build | eco | eco12 | r13 | views-cases | handoff) ;;
     *) needs[$name]=$layout_steps ;;
   esac
 done
@@ -66,6 +71,7 @@ step_command() {
     build) command=("${sub[@]}" all gds) ;;
     eco) command=("${sub[@]}" eco) ;;
     eco12) command=("${sub[@]}" eco12) ;;
+    r13) command=("${sub[@]}" r13-layout) ;;
     views) command=("${check[@]}" views) ;;
     signoff)
       command=("$signoff_command" run "$config" -j "$jobs" --out "$out")
@@ -79,11 +85,13 @@ step_command() {
       command=("${check[@]}" scan-flush SCAN_NETLIST="$scan_netlist" SCAN_CHAINS="$scan_chains" SCAN_BUILD="$scan_build")
       ;;
     xcheck)
-      # Releases 1.1 and 1.2 run the four-state check on their patched sources
+      # Releases 1.1 to 1.3 run the four-state check on their patched sources
       if [ "$release" = 1.1 ]; then
         command=("${check[@]}" eco-xcheck)
       elif [ "$release" = 1.2 ]; then
         command=("${check[@]}" eco12-xcheck)
+      elif [ "$release" = 1.3 ]; then
+        command=("${check[@]}" r13-xcheck)
       else
         command=("${check[@]}" xcheck XCHECK_BUILD="$build/xcheck")
       fi
@@ -98,7 +106,9 @@ step_command() {
     ir-map) command=("${check[@]}" ir-map SIGNOFF_OUT="$out" IR_MAP_DIR="$out/ir") ;;
     correlation) command=("${check[@]}" correlation SIGNOFF_OUT="$out") ;;
     revision-check)
-      if [ "$release" = 1.2 ]; then
+      if [ "$release" = 1.3 ]; then
+        command=("${check[@]}" revision13-check revision-check-cases)
+      elif [ "$release" = 1.2 ]; then
         command=("${check[@]}" revision12-check revision-check-cases)
       else
         command=("${check[@]}" revision-check revision-check-cases)
