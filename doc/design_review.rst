@@ -374,6 +374,65 @@ The run record is ``runs/release-1.2.rst``.
      - Bits 0 and 1, which change in opposite directions and lie a row apart, exchange their ties, so every tie keeps one load.
      - sign-off ``frozen`` and ``goals`` on the 1.2 layout; ``make revision12-check``
 
+Findings of release 1.3
+-----------------------
+
+Release 1.3 fixes three faults of 1.2 in the RTL and is laid out by a new run of the flow.
+Rows T1 to T3 are the faults of 1.2, each first shown by a directed bench case that fails on the 1.2 sources and passes on the 1.3 sources (``make r13-errata``).
+Rows U1 to U5 came up while the fixes and the layout were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The drain picks after ``pointer_q``, which takes the candidate only on the grant edge, so the pick made on that edge starts after the context granted before. A candidate that is not the one after the pointer leaves the order permuted: with contexts 57, 60, 63 and 66 waiting, 66 is walked twice while 60 waits.
+     - medium
+     - Two picks, one after ``pointer_q`` and one after ``cand_q``; on a grant or pass edge the pick after ``cand_q`` is taken. The late grant term selects between finished picks and never reaches the comparators.
+     - ``d4_order`` (``credit`` run), unit test ``drain`` (strict round robin), mutant ``fix13_mutant_pick_after_pointer``
+   * - T2
+     - A write acknowledged just before a short reset of ``clk_core`` alone: ``clk_reg`` first sees ``clk_core`` down up to three edges after ``rst_n`` falls, after ``ack_q`` and ``ack_last_q`` have cleared, so the replay flag is not set and the write is lost.
+     - high
+     - A second delayed copy of the acknowledge (``ack_earlier_q``, a new ``clk_reg`` flop) also sets the flag.
+     - ``d5_kept`` (``regs`` run, 48 placements), unit test ``regs_sweep``, mutant ``fix13_mutant_second_copy_removed``
+   * - T3
+     - ``ack_q`` and the read data clear on every edge that sees ``clk_core`` down, so an acknowledged access held by the requester loses ``reg_ack`` with ``reg_req`` high and is taken as a new access once ``clk_core`` is up, with a second ``reg_ack`` after ``reg_req`` fell (1.2's G2).
+     - high
+     - ``ack_q`` and the read data clear only on the ``clk_reg`` reset or when ``reg_req`` falls, and load on ``finish`` only while the replay flag is clear.
+     - ``d6_held`` (``regs`` run), unit test ``regs_held``, mutants ``fix13_mutant_ack_cleared_core_down``, ``fix13_mutant_rdata_cleared_core_down`` and ``fix13_mutant_second_ack``
+   * - U1
+     - With T2's fix, the flag can be set one edge later than before, on the edge on which a requester that starts its next access at once loads that access's fields, so the rerun carries out the next access instead of the write, which is lost (39 of 48 placements on the first 1.3 sources, 38 on 1.2).
+     - high
+     - ``start`` also waits while ``req_we_q`` and either delayed acknowledge are set, so after a write the next access starts no earlier than the third ``clk_reg`` edge after ``reg_ack`` falls. Reads are not delayed.
+     - ``d5_quick`` (``regs`` run, a requester that raises ``reg_req`` at once), unit test ``regs_quick``, mutant ``fix13_mutant_start_after_write``
+   * - U2
+     - Control mutant 110 of sign-off's draw (a select bit of a completion-queue total entry) survived the 1.2 and first 1.3 benches.
+     - low
+     - The ``credit`` run takes the grade's case of a 16,385-cell read whose byte total passes 2^20, queued behind a one-cell read in completion-queue entry 12.
+     - ``r13-function``: control 20 of 20
+   * - U3
+     - With the spare islands fixed before placement (1.1 placed them into free space after routing), the 1.0 placement settings overflowed global routing by 2 to 7 tracks on 2 to 7 gcell edges, worst at the north-west corner of slice 2 beside island 40.
+     - medium
+     - The placer's routability target is 0.9 for the 1.3 run (``PLACE_ROUTE_TARGET``; 1.0 keeps the tool's default).
+     - stage ``9_route``: no overflow, 0 router violations
+   * - U4
+     - The 1.0 ECO round left a free-list macro's write-data pin at +7.845 ps of hold at FF, which the repair reads about 2 ps better than sign-off's timer on the same parasitics.
+     - low
+     - Stage ``10_hold`` times hold at FF in each mode with sign-off's timer and puts one delay cell before each pin under 8 ps (2 cells).
+     - ``r13-slack-4``: hold +8.018 ps in ``func``, +8.048 ps in ``shift``
+   * - U5
+     - The revision cells named ``u_regs.u_revision/bitN...`` by synthesis left their nets without parasitics in sign-off, and the correlation check failed.
+     - low
+     - The spare stage renames them to ``u_regs.u_revision.bitN...``, as 1.2 has them.
+     - correlation 0.000 ps, revision check
+
+G3 of release 1.2 is narrowed by T2's fix to a requester that drops ``reg_req`` outside the port's 4.5 ns input budget, or a ``clk_reg`` synchroniser that resolves late within the 0.9 ns that the budget leaves, by reasoning. No run covers it.
+
 Findings of the 1.0 GHz grade
 -----------------------------
 

@@ -354,6 +354,19 @@ The edits rewire 61 nets.
 Hold repair may take up to 20 spare delay cells, two nets each, and the router moves about half a neighbour for each net that it routes (1.1: 1,232 nets rerouted for 818 routed).
 So the bound is (61 + 40) x 1.5, or 151 nets.
 
+Layout of release 1.3
+---------------------
+
+Release 1.3 needs two things that the 1.2 layout cannot give in metal: a new ``clk_reg`` flop for the replay flag (both ``clk_reg`` spare flops are used by 1.2), and a second 74-way pick in the drain's candidate loop.
+A functional ECO on the 1.2 database would have to copy the new fan-in cones into a netlist whose 1.2 edits live on spare cells under spare names, which the cone copy of 1.1 cannot match by register name, and add flops to the scan chains and clock trees.
+The flow from synthesis to GDS takes about four minutes on 8 threads and repeats exactly, so a new run of the same stages costs less, and the release run no longer rebuilds 1.0, 1.1 and 1.2 first.
+
+The run keeps every decision of the 1.0 floorplan: outline, macros, power grid and pins.
+The 1,368 spare cells and the 48 cells of the revision cell are fixed at their 1.2 places before placement, from ``flow13/spares13.txt``, which ``flow13/spares13_list.tcl`` wrote from the 1.2 final layout (``make r13-spares-list``).
+The spare stage checks the die, the 24 macros and the 1,227 pins against the same list.
+The placer's routability target is 0.9, because the fixed islands take space that the 1.0 placement gave to logic, and global routing overflowed at the tool's default (design review, U3).
+Hold is held to +8 ps at FF on sign-off's timer by a last stage after the ECO round (U4).
+
 Closure plan of the 1.0 GHz grade
 ---------------------------------
 

@@ -1,6 +1,136 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the read response engine (``rre``) is commit eee6e11.
+It fixes three faults of 1.2 and reads ``REVISION`` 0x0000_0103.
+The register-port fixes need ``clk_reg`` registers and 1.2 used the last spare ``clk_reg`` flops, so 1.3 is a new layout run of the 1.0 flow on the 1.3 sources rather than an ECO.
+The outline, the macros and the pins are those of 1.2, and the 1,368 spare cells and the revision cell stand where 1.2 has them, all spares unused again.
+The cells in between are placed and routed anew, so both NIC instances take new base layers.
+``make signoff`` is the release run of 1.3 (17 steps); ``make signoff-1.2``, ``signoff-1.1`` and ``signoff-1.0`` run the earlier release runs.
+
+Changes since 1.2
+^^^^^^^^^^^^^^^^^
+
+- Drain: the next candidate is picked after the context being granted, or the one passed over while ``PL_CREDIT_LIMIT`` is 0, so contexts that hold cells are walked in round robin, each once a round (interface specification, Egress, Order). In 1.2 the pick started after the context granted before, and the order could stay permuted, with one context walked twice while another waited.
+- Register port: a reset of ``clk_core`` alone leaves ``reg_ack`` and ``reg_rdata`` as they are until ``reg_req`` falls, so every access is acknowledged once however long the requester holds ``reg_req``. In 1.2 ``reg_ack`` could fall while ``reg_req`` was high and rise again after ``reg_req`` fell (errata G2).
+- Register port: a write whose ``reg_req`` is high when ``rst_n`` falls stands after a reset of ``clk_core`` alone, whenever ``reg_req`` falls (Register port, Reset and the handshake). In 1.2 such a write was lost when the requester dropped ``reg_req`` on the first edge it saw ``reg_ack``, in 14 to 42 of 48 pulse placements. After a write the block takes the next access no earlier than the third ``clk_reg`` edge after ``reg_ack`` falls, so that a requester that starts at once does not overwrite the write to be carried out again. Reads are not delayed.
+- The first-edge rule for dropping ``reg_req`` is gone from the interface specification and the integration notes.
+- ``REVISION`` reads 0x0000_0103. The revision cell keeps the crossed ties of bits 0 and 1; bit 0 takes bit 1's high tie, and ``bit1_tie_lo`` has no load in 1.3.
+- Scan: 32 chains of 542 to 547 flops with 10 lockup latches (1.2: 6), because the spare flops are now stitched by place with the other flops.
+
+Rebuilding
+^^^^^^^^^^
+
+Check out commit eee6e11 or later, leave ``build/`` empty (or link it to an empty folder), and run ``make signoff``.
+It applies ``eco/rre-1.1.patch``, ``eco/rre-1.2.patch`` and ``eco/rre-1.3.patch`` in that order to a copy of the sources, synthesises them with the 0x0103 revision cell, runs the layout stages into ``build/r13/final/``, writes the views into ``build/r13/views/``, signs off with ``signoff/rre13.toml`` and runs the project's checks on the 1.3 layout.
+The layout does not need the 1.1 or 1.2 ECO scripts (``eco/flow/``, ``eco/flow12/``), which stay in the tree for ``make signoff-1.1`` and ``make signoff-1.2``.
+The layout stages run on 8 threads, and a second run into an empty folder gave the same stage DEFs; the final DEF MD5 of the main build is 87f0f5c24eb270ef5576ab71ab3dafdd.
+
+Targets
+^^^^^^^
+
+Figures come from runs on the main build of eee6e11 (``r13-slack-4``: sign-off's ``slack`` and ``electrical``; ``r13-function``: lock, design, bench, coverage and mutants; the project's checks through the release driver). The whole sign-off of 1.3 is the release run ``release-1.3``, whose record is ``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.2 (``release-1.2``)
+     - 1.3
+   * - setup at SS, ``func``
+     - slack >= 0 at 875 MHz
+     - +120.4 ps
+     - +54.1 ps (``u_drain.walk_ctx_q`` to ``u_ctx`` count, a nine-stage count update)
+   * - hold at FF, ``func`` / ``shift``
+     - slack >= 0, 6 ps kept for the chip
+     - +8.0 ps / +8.0 ps
+     - +8.018 ps / +8.048 ps
+   * - slew and capacitance
+     - Liberty limits
+     - 13 of 13
+     - 13 of 13
+   * - read latency, end-to-end latency
+     - 4 cycles, at most 10
+     - 4, 7
+     - 4, 7
+   * - sustained workload in / out
+     - at least 0.94
+     - 0.999 / 0.985
+     - 0.9998 / 0.985
+   * - coverage, lines and branches
+     - 100%
+     - 100%
+     - 100% (679 of 679, 298 of 298)
+   * - mutants, control
+     - as the limits
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - utilisation
+     - (reported)
+     - 56.70%
+     - 56.79%
+   * - SLVT share
+     - at most 32%
+     - 4.02%
+     - 4.09%
+   * - scan chains
+     - 32, within 5%
+     - 542 to 548, 6 lockup latches
+     - 542 to 547, 10 lockup latches, 17,431 scan flops
+   * - global-route overflow, router violations
+     - 0
+     - 0, 0
+     - 0, 0
+   * - extraction correlation
+     - within 1 ps
+     - 0.000 ps
+     - 0.000 ps
+   * - synthesised cells
+     - about 50,000
+     - 50,822
+     - 51,506
+
+Open items
+^^^^^^^^^^
+
+- Sign-off's mutant draw on the 1.3 sources leaves mutant 6, the reset value of ``u_link.fwd_hit_q``, which an induction proof on the same RTL shows no port can see (``make rre1g-proofs``).
+- The replay reaches a write whose ``reg_req`` falls within the port's input budget of 4.5 ns after a ``clk_reg`` edge: ``clk_core``'s reset then reaches the ``clk_reg`` synchroniser about 0.9 ns before the next edge. A requester that drops ``reg_req`` later in the cycle is outside the budget, and a synchroniser that resolves late can still miss the write (design review, G3). No run covers that margin.
+- The memories ship typical Liberty views only, so timing through them, their power and IR drop are estimates.
+- The flow's own ``shift`` sessions leave the flops behind test-enabled clock gates untimed (OpenSTA), and sign-off times ``shift`` in full.
+- Flat timing with a chip was not run. The block leaves +8.0 ps of hold at FF for it.
+
+Errata of 1.2
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 20 20
+
+   * - Id
+     - Releases
+     - Fault
+     - Shown by
+     - Workaround
+   * - T1
+     - 1.0 to 1.2
+     - The drain picks the next candidate after the context granted before, not after the one being granted, so the walks can stay out of round robin: one context is walked twice while another waits with cells.
+     - ``d4_order`` on 1.2: context 66 walked a second time while context 60 waited with 136 cells
+     - none; service stays bounded
+   * - T2
+     - 1.0 to 1.2
+     - A write acknowledged just before a short reset of ``clk_core`` alone is lost when the requester drops ``reg_req`` on the first edge on which it sees ``reg_ack``, or starts its next access at once.
+     - ``d5_kept`` on 1.2: lost at 42 of 48 placements; ``d5_quick``: 38 of 48
+     - Hold ``rst_n`` low for at least 30 ns, so that both domains reset together.
+   * - T3 (G2)
+     - 1.0 to 1.2
+     - A requester that holds ``reg_req`` a few edges after ``reg_ack`` can lose ``reg_ack`` while ``reg_req`` is high and get a second ``reg_ack`` after ``reg_req`` fell, when a short reset of ``clk_core`` alone lands in that time.
+     - ``d6_held`` on 1.2: a second ``reg_ack`` after an edge that sampled ``reg_req`` low; unit test ``regs_held``
+     - As for T2.
+
 Release 1.2
 -----------
 

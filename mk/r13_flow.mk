@@ -141,7 +141,7 @@ revision13-check:
 	REVISION_VALUE=0x0103 tclsh scripts/check_revision.tcl $(R13_FINAL)/rre.v $(R13_FINAL)/rre.def
 
 # Routed layout before fill, reduced to 1,200 pixels and 256 colours
-R13_PICTURE := $(R13_BUILD)/layout_small.png
+R13_PICTURE := doc/layout13_small.png
 r13-picture: $(R13_PNR)/10_hold.odb flow/picture.tcl
 	@mkdir -p $(R13_LOGS)
 	DEF=$(R13_PNR)/10_hold.def PNG=$(R13_PNR)/10_hold.png QT_QPA_PLATFORM=offscreen \

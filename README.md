@@ -4,57 +4,50 @@ The read response engine (`rre`) is the receive-side payload buffer of one port 
 It takes read-response payload from the receive transport on a 512-bit valid/ready stream, keeps each read context's cells in a linked chain in a shared store of 1,024 cells of 64 bytes, and drains the chains to the host DMA write engine over one 512-bit link with two credit-controlled virtual channels (payload and completion entries).
 It is implemented flat in ASAP7 at 875 MHz with 74 read contexts, 16 cell-store macros (256x128), 4 link RAMs and 4 free-list RAMs.
 
-![Routed layout of release 1.1, whose cells release 1.2 keeps, and the macros](doc/layout_small.png)
+![Routed layout of release 1.3 before fill, with the macros](doc/layout13_small.png)
 
-The picture is the routed layout of release 1.1 before fill (the ECO's hold stage `e4_hold`, `make eco-picture`), reduced to 1,200 pixels and 256 colours with ImageMagick's `convert` (the full picture is [doc/layout.png](doc/layout.png)).
-Release 1.2 moved no cell: its spares in use and the nets of its edits are in [doc/spares12.png](doc/spares12.png) and, for the control region, [doc/spares12_control.png](doc/spares12_control.png) (`make eco12-picture`, reduced to 1,500 pixels and 256 colours with `convert`).
-The spare-cell islands are in [doc/spares.png](doc/spares.png) (`make spares-picture`), and the global-route congestion of the 1.0 layout in [doc/congestion_map.png](doc/congestion_map.png) (`make congestion-map`), with its worst region in [doc/congestion_map_worst.png](doc/congestion_map_worst.png).
+The picture is the routed layout of release 1.3 before fill (stage `10_hold`, `make r13-picture`), reduced to 1,200 pixels and 256 colours with ImageMagick's `convert`.
+The layout of release 1.1, whose cells 1.2 keeps, is [doc/layout_small.png](doc/layout_small.png) (`make eco-picture`, full picture [doc/layout.png](doc/layout.png)); the spares that 1.2 used are in [doc/spares12.png](doc/spares12.png) and [doc/spares12_control.png](doc/spares12_control.png).
+The spare-cell islands, which 1.3 keeps in place, are in [doc/spares.png](doc/spares.png) (`make spares-picture`), and the global-route congestion of the 1.0 layout in [doc/congestion_map.png](doc/congestion_map.png) (`make congestion-map`), with its worst region in [doc/congestion_map_worst.png](doc/congestion_map_worst.png).
 
 ## State
 
-Release 1.2 is commit 013393a, and it is signed off.
-It is release 1.1's layout with three faults fixed by a metal-only ECO: the drain now passes over a candidate that holds cells while `PL_CREDIT_LIMIT` is 0 (D1), the register port replays a write that a reset of `clk_core` alone cleared after it was acknowledged (D2), and a third `clk_core` reset stage keeps `in_ready` low on every edge on which the logic behind it is in reset (D3); `REVISION` reads 0x0000_0102.
-The fixes rewire 22 of the 1,368 spare cells and two revision ties, with no cell added, removed, moved or resized and the 1.1 fill unchanged.
-The 1.0 and 1.1 RTL, patches and flow scripts are unchanged (the floorplan check and the release driver only gained options for 1.2): the 1.2 RTL, bench and unit-test changes are `eco/rre-1.2.patch`, which make applies after `eco/rre-1.1.patch` to a copy, the edits are named in `eco/flow12/edit.tcl`, and `signoff/rre_eco12.toml` includes the same limits with a `[frozen]` table against the 1.1 final layout and goals of 0 cells added, removed, moved and resized.
-The release run `release-1.2` took a clean checkout with an empty build folder and ran `SIGNOFF_RECORD=1 make signoff`: it built the 1.0 layout (final DEF MD5 df944dd4226f5274504b5c0e4e4b7912) and the 1.1 layout (8cd096c2c9cc1d5001e8c81df626b134) as their release runs did, applied the 1.2 ECO in 100 s (final DEF MD5 8c89a7720026a42d9d1965b3753f87a6), built the views and ended with `SIGNOFF PASS rre-1.2: 29 passed` and all 19 steps passing, in 2 h 23 min 47 s ([runs/release-1.2.rst](runs/release-1.2.rst)).
-Each fault was first shown by a directed bench case on the 1.1 sources, and each case passes on 1.2 ([runs/errata-1.2.rst](runs/errata-1.2.rst), `make errata`).
-Its views, targets, changes, open items and the errata of 1.0 and 1.1 are in [doc/release.rst](doc/release.rst).
-The pending list is empty.
+Release 1.3 is commit eee6e11. Its layout is built and timed, and its release run is under way (see Open).
+It fixes three faults of release 1.2: the drain now walks contexts that hold cells in round robin (T1), a write acknowledged just before a short reset of `clk_core` alone is carried out again when the requester drops `reg_req` on the first edge it sees `reg_ack` (T2), and a reset of `clk_core` alone no longer drops `reg_ack` while `reg_req` is high or gives a second `reg_ack` after `reg_req` fell (T3). `REVISION` reads 0x0000_0103.
+The fixes need a new `clk_reg` flop, and 1.2 used both spare `clk_reg` flops, so 1.3 is a new run of the 1.0 flow rather than an ECO ([doc/plan.rst](doc/plan.rst), "Layout of release 1.3"): the 1.3 sources are `eco/rre-1.3.patch` applied after the 1.1 and 1.2 patches to a copy, the outline, macros, power grid and pins are those of 1.0 to 1.2, and the spare islands and the revision cell stand at their 1.2 places from a generated list (`flow13/spares13.txt`), every spare unused.
+`make signoff` is the release run of 1.3 (`signoff/rre13.toml`, which includes the same locked limits, and 17 project steps).
+The layout needs none of the 1.1 and 1.2 ECO scripts (`eco/flow/`, `eco/flow12/`, `mk/eco.mk`, `mk/eco12.mk`); they stay in the tree, outside `make signoff` and CI, and run at this commit as `make signoff-1.2` and `make signoff-1.1` (also at 013393a, the 1.2 release commit).
 
-Release 1.1 is commit ad6a4e7, signed off by its release run `release-1.1` ([runs/release-1.1.rst](runs/release-1.1.rst)): `SIGNOFF PASS rre-1.1: 29 passed` and all 18 steps in 2 h 4 min 24 s.
-`make signoff-1.1` runs that release run again on a later checkout.
-Release 1.0 is commit 3c44df8 (layout `flow-9`), signed off by its release run `release-1.0` ([runs/release-1.0.rst](runs/release-1.0.rst)): `SIGNOFF PASS rre: 28 passed` and all 16 steps in 2 h 31 min 42 s.
-`make signoff-1.0` runs that release run again on a later checkout: its run `check-1.0` on a clean checkout of f2081d2 rebuilt the 1.0 layout byte for byte and ended with `SIGNOFF PASS rre: 29 passed` and all 16 steps passing, in 1 h 46 min 55 s.
-The release run of 1.2 rebuilds both earlier layouts with the same final DEFs.
-
-Closed:
-- The three faults of 1.1 by metal-only ECO (`release-1.2`): 22 spares in eight islands (3 flops, 5 AND2, 4 OR2, 3 NAND2, 3 NAND3, 2 INV, a NOR3 and an OAI21), 61 nets rewired, sign-off's `[frozen]` table passing with pins, pin order, outline, placement and base layers unchanged, 0 cells added, removed, moved and resized and 66 nets rerouted (bound 151).
-- Proof before the route: sign-off's `equiv` on the edit checkpoint against the synthesised 1.2 sources, 6 of 6 items (`make eco12-equiv`); on the final layout `equiv` and `rtl` pass in `release-1.2`.
-- Route of the edits: no global-route overflow, no detailed-route violation, and no hold repair needed (0 endpoints under 8 ps at FF after the route, on the flow's extraction).
-- Setup at SS: +120.4 ps against 1.1's +121.6 ps; the worst path is 1.1's (`cand_hot_q[32]` to `pl_out_q[7]`), 1.2 ps slower because `cand_nonzero` drives one more gate. Hold at FF: +8.0 ps in `func` and `shift`, as in 1.1.
-- Verification of the fixes: six directed bench cases (three fail on 1.1 and three guard the fixes), unit tests of the register port and the drain, ten hand mutants of the fixes, all killed (`make fix12-mutants`), and the four-state check with its own broken case (`make eco12-xcheck`), all in CI.
-- Findings while building 1.2, each in the design review: the replay needs the acknowledge of the edge before too (G1), the floorplan check must know the used spares (G5), and the revision bits exchange their ties so that no tie is left unconnected (G6).
-- Releases 1.0 and 1.1 as before: whole sign-off with `--record`, hold margin for chip integration, extraction correlation, hand-off views checked against the layout, `make signoff` from a clean checkout.
-- Full-size RTL of every unit, with N_CTX set to 74 by the synthesised cell count ([runs/sizing.rst](runs/sizing.rst)).
-- Specification of the ports and registers ([doc/interface.rst](doc/interface.rst), with every rule that 1.2 changes marked), design plan with the spare cells and the 1.2 ECO ([doc/plan.rst](doc/plan.rst)), design review table with the 1.1 and 1.2 findings ([doc/design_review.rst](doc/design_review.rst)), integration notes with the spares left by island and type ([doc/integration.rst](doc/integration.rst)).
-- Model checking of the ordering rules ([doc/model.rst](doc/model.rst)); three faults found in the ingress rules and fixed.
-- CI: `.ci/run` on a clean clone of 52b9bd0 with an empty HOME: 19 steps passed, 0 failed, 21 min 37 s (the 1.0 function checks and flow through placement, the 1.1 sources' checks, and the 1.2 sources' bench, unit tests, listed miss, four-state check, errata runs and fix mutants).
+Closed (figures from the main build of eee6e11; runs named):
+- Each fault has a directed case in the project's testbench that fails on the 1.2 sources and passes on the 1.3 sources: `d4_order` (credit run), `d5_kept` and `d6_held` (regs run), and `d5_quick` for a fault of the first 1.3 fix found while building it (design review, U1). `make r13-errata`: 14 of 14 outcomes, the six 1.2 cases passing on 1.3 among them.
+- Unit tests of the 1.3 sources, 37 of 37 with `regs_held` and `regs_quick` (`make r13-unit`); four-state check and its broken case (`make r13-xcheck`); seven hand mutants of the fixes, all killed (`make fix13-mutants`).
+- Sign-off's lock, design, bench, coverage and mutants on the 1.3 sources (`make r13-function`): coverage 100% of lines (679) and branches (298), mutants 29 of 30 (survivor 6, the reset value of `u_link.fwd_hit_q`, proved unobservable on the same RTL by `make rre1g-proofs`), control 20 of 20 (control mutant 110 now killed by the credit run); read latency 4, end-to-end latency 7, workload 0.9998 / 0.985.
+- Layout (`make r13-layout`, 8 threads; final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd, which the release run on a clean checkout rebuilt byte for byte in 503 s): 51,506 synthesised cells; no global-route overflow and 0 router violations with the placer's routability target at 0.9 (design review, U3); setup at SS +54.1 ps against 1.2's +120.4 ps, the worst path `u_drain.walk_ctx_q` into the `u_ctx` count update; hold at FF +8.018 ps in `func` and +8.048 ps in `shift` after a hold stage of two delay cells (U4); slew and capacitance 13 of 13 (run `r13-slack-4`, sign-off's `slack` and `electrical`).
+- The release driver's steps floorplan (with the spares item), scan-order cases, scan flush, four-state check, SLVT (4.09%), withdrawn shape, utilisation (56.79%), views and their 8 cases, hand-off and revision check at 0x0103 passed one by one on the main build; correlation (0.000 ps), clock report (port-register spread 28.2 ps, clock-pin slew 52.7 ps) and hold breakdown passed as make targets on `r13-slack-4`'s parasitics.
+- Scan: 32 chains of 542 to 547 flops, 17,431 scan flops, 10 lockup latches (the spare flops are now stitched by place with the other flops).
+- The 1.0, 1.1 and 1.2 layouts still rebuild with their release DEFs (df944dd4..., 8cd096c2..., 8c89a772...), and `make signoff-1.2`, `signoff-1.1` and `signoff-1.0` list their 19, 18 and 16 steps in a dry run.
+- Interface specification, integration notes and release notes state 1.3: the register port across a reset of `clk_core` alone by what the requester sees, the next access after a write from the third `clk_reg` edge after `reg_ack` falls, the first-edge rule removed, the drain's round robin, and the rates and outcomes that the specification did not give (one context alone, the slot of an aborted completion, payload stopping at 13 queued completions, drops waiting for no cell, completion order of one context, the register outcomes of resets).
+- CI runs sign-off's coverage and mutants on the 1.3 sources, with their unit tests, errata cases, four-state check and fix mutants.
 
 Open:
-- A requester that holds `reg_req` three or more `clk_reg` edges after it sees `reg_ack` can get a second `reg_ack` after `reg_req` fell, when a short reset of `clk_core` alone lands in that time; the same holds in 1.0 and 1.1. The unit test `regs_held` shows it and stays in as a listed miss (`make eco12-unit-misses`). No spare `clk_reg` flop is left for a metal fix; the workaround is in the release notes.
-- By reasoning, a short reset of `clk_core` alone that begins and ends within the `clk_reg` cycle in which a slow requester drops `reg_req` after a write's acknowledge is seen too late, and the write is not replayed (design review, G3). No run covers it.
-- The flow's own equivalence tool did not decide on the edited layout netlist; sign-off's `equiv` proves it ([tools/README.rst](tools/README.rst)).
-- Sign-off's mutant draw on the 1.2 sources leaves two survivors in logic that 1.2 does not change (6, the reset value of `u_link.fwd_hit_q`, and control mutant 110, a select bit of a completion-queue total entry); mutants pass at 96.7% (control 95.0%), and no test was added for these two yet.
+- The release run `release-1.3` (`SIGNOFF_RECORD=1 make signoff` on a clean checkout of eee6e11 with an empty build folder) had not ended when this was written; no whole sign-off of 1.3 has passed yet, so 1.3 is not signed off. Release 1.2 stays the signed-off release until it does.
+- By reasoning, the replay reaches a write whose `reg_req` falls within the port's 4.5 ns input budget after a `clk_reg` edge, with about 0.9 ns to spare at the `clk_reg` synchroniser; a later fall, or a synchroniser that resolves late within that margin, can still lose it (design review, G3). No run covers it.
+- CI time: see the CI line below.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and the requirements' macro figures, and are estimates.
-- The flow's own timing sessions in `shift` leave the 14,988 flops behind test-enabled clock gates untimed, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (`make shift-clocks`); sign-off times `shift` in full.
+- The flow's own timing sessions in `shift` leave the flops behind test-enabled clock gates untimed, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (`make shift-clocks`); sign-off times `shift` in full.
 - Flat timing with a chip was not run; the block leaves +8.0 ps of hold at FF for it.
+
+Release 1.2 is commit 013393a, signed off by its release run `release-1.2` ([runs/release-1.2.rst](runs/release-1.2.rst)): `SIGNOFF PASS rre-1.2: 29 passed` and all 19 steps in 2 h 23 min 47 s. It is the 1.1 layout with three faults of 1.1 fixed by a metal-only ECO on 22 spare cells.
+Release 1.1 is commit ad6a4e7, signed off by its release run `release-1.1` ([runs/release-1.1.rst](runs/release-1.1.rst)): `SIGNOFF PASS rre-1.1: 29 passed` and all 18 steps in 2 h 4 min 24 s.
+Release 1.0 is commit 3c44df8 (layout `flow-9`), signed off by its release run `release-1.0` ([runs/release-1.0.rst](runs/release-1.0.rst)): `SIGNOFF PASS rre: 28 passed` and all 16 steps in 2 h 31 min 42 s; `make signoff-1.0` runs it again on a later checkout (run `check-1.0`: `SIGNOFF PASS rre: 29 passed`).
+Their views, targets, changes and errata are in [doc/release.rst](doc/release.rst).
 
 ### Faster grade rre1g at 1.0 GHz (work in progress)
 
-The grade is release 1.2's function at `clk_core` 1.0 GHz in the same slot and pins. Its sources are the tree `rre1g/` (RTL, bench with memory models, unit tests), its design JSON `rre1g/design.json`, its constraints `rre1g/constraints/` and its sign-off configuration `signoff/rre1g.toml`, which includes the locked limits `signoff/rre1g.limits.toml`. The 1.0 tree, the patches and the ECO scripts are unchanged, and `make signoff` is still the 1.2 release run.
+The grade is the released function (1.3 from commit 4ddde30 on; 1.2 before) at `clk_core` 1.0 GHz in the same slot and pins. Its sources are the tree `rre1g/` (RTL, bench with memory models, unit tests), its design JSON `rre1g/design.json`, its constraints `rre1g/constraints/` and its sign-off configuration `signoff/rre1g.toml`, which includes the locked limits `signoff/rre1g.limits.toml`. The 1.0 tree, the patches and the ECO scripts are unchanged, and `make signoff` is still the 1.2 release run.
 
 Closed so far (figures from the runs named, on the commits named; records in [runs/rre1g-bench.rst](runs/rre1g-bench.rst) and [runs/rre1g-trial.rst](runs/rre1g-trial.rst)):
-- `rre1g/rtl` equals the 1.2 sources that make builds (`make rre1g-rtl-check`, with `make rre1g-rtl-check-case` failing on a changed copy), commit d6912d3.
+- `rre1g/rtl` equals the 1.3 sources that make builds (`make rre1g-rtl-check`, with `make rre1g-rtl-check-case` failing on a changed copy); the grade's bench and unit tests carry the 1.3 cases. On the 1.3 RTL: unit 37 of 37, sweep 48 of 48, errata 6 of 6 and 8 of 8, sign-off lock, design and bench pass, and the proofs of mutants 6 and 101 still hold with the control refuted (`rre1g-proofs`, 16 min), main build of 57d61c1. The figures below from earlier commits are of the 1.2 RTL.
 - The 1.0, 1.1 and 1.2 final layouts rebuild with the release DEFs after the grade's tree went in (runs `s2-rebuild` on a clean clone of 1d55bd7, `s2-rebuild-2` and `s2-rebuild-3`).
 - The grade's bench moves the phase between `clk_reg` and `clk_core` at any ratio (per-seed start, 40 to 100 ppm offset) and bounds every search with a message. The 12 runs pass at 0.9, 1.0, 1.1428 and 1.25 ns, 48 of 48 (`make rre1g-bench-sweep`, run `rre1g-sweep-1`, commit 9ed0387), where the 1.2 bench stopped twice at the watchdog at 1.0 ns (`rre1g-base`). `make rre1g-bench-bound-case` shows two runs with no phase drift stopping on their bound. The errata cases D1 to D3 fail on 1.1 and pass on the grade, 6 of 6 (`make rre1g-errata`, `rre1g-errata-1`).
 - Mutants: the `credit` run now kills control mutant 110 of the 1.2 draw (`make rre1g-mutants`); mutants 6 (1.2 draw) and 101 (1.0 draw) are proved unobservable at every port by induction (`make rre1g-proofs`, run `rre1g-proofs-4`, 15 min 52 s: an inductive step from a relation and a base from equal copies, with a control that both must refute). The proof's assumptions are listed in the bench record.
@@ -66,14 +59,14 @@ Closed so far (figures from the runs named, on the commits named; records in [ru
 Open:
 - No change for timing has been made: the grade does not meet 1.0 GHz yet, and has no routed layout, sign-off run or release. The closure plan's fixes (the `func` budget of `scan_in`, the link clock-gate enable, Vt and repair, hold repair) are the next work.
 - The proofs of mutants 6 and 101 assume the same start state for both copies, memories included, macro reads that depend only on the pins at `clk_core` edges, and undriven values as 0. They are not in CI (16 minutes on one thread).
-- `make rre1g-unit` is not in CI: its tests and RTL equal the 1.2 ones that CI's `eco12-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33 in 1 min 30 s, run `rre1g-unit-1` in the main build).
+- `make rre1g-unit` is not in CI: its tests and RTL equal the 1.3 ones that CI's `r13-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33 in 1 min 30 s, run `rre1g-unit-1` in the main build).
 - Sign-off's `gatesim` and every layout check wait for the grade's layout.
 
-RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed since); 1.1 and 1.2 change it only through `eco/rre-1.1.patch` and `eco/rre-1.2.patch`. At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6, under the specification's goal of 67,185) and a core of 514.080 x 125.280 um.
+RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed since); 1.1, 1.2 and 1.3 change it only through `eco/rre-1.1.patch`, `eco/rre-1.2.patch` and `eco/rre-1.3.patch`. At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6, under the specification's goal of 67,185) and a core of 514.080 x 125.280 um.
 
 ## Targets and measured results
 
-Every figure comes from the release run `release-1.2` (commit 013393a) unless the row names another run; the 1.0 and 1.1 figures are in [doc/release.rst](doc/release.rst) with tables of 1.0 against 1.1 and 1.1 against 1.2, and [runs/runs.csv](runs/runs.csv) lists all runs.
+This table is release 1.2's, the signed-off release: every figure comes from the release run `release-1.2` (commit 013393a) unless the row names another run. The 1.3 figures stand against 1.2's in [doc/release.rst](doc/release.rst), release 1.3, Targets; the 1.0 and 1.1 figures are in [doc/release.rst](doc/release.rst) with tables of 1.0 against 1.1 and 1.1 against 1.2, and [runs/runs.csv](runs/runs.csv) lists all runs.
 
 | Target (the requirements, Targets; the ECO's goals) | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,7 +105,9 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the release run of 1.2: every 1.0 stage to GDS, the 1.1 ECO (`make eco`), the 1.2 ECO (`make eco12`), the 1.2 views, `signoff run signoff/rre_eco12.toml -j 6` whole into `build/eco12/signoff-release/`, then the project's own checks on the 1.2 layout (floorplan and scan with the used spares, scan-order cases, scan flush, four-state check on the 1.2 sources, SLVT share, withdrawn shape, utilisation, clock report, hold-repair breakdown, views and their cases, hand-off, IR-drop map, extraction correlation, revision check at 0x0102); one line a step, a summary in `build/eco12/signoff-run/summary.txt`, and a failure when any step fails. `SIGNOFF_RECORD=1` adds `--record`; 2 h 24 min on 15 cores (`release-1.2`) |
+| `make signoff` | the release run of 1.3: the 1.3 sources (`make r13-src`), their synthesis and the layout stages (`make r13-layout`, about 8 min), the views, `signoff run signoff/rre13.toml -j 6` whole into `build/r13/signoff-release/`, then the project's own checks on the 1.3 layout (floorplan and scan with the spares item, scan-order cases, scan flush, four-state check, SLVT share, withdrawn shape, utilisation, clock report, hold-repair breakdown, views and their cases, hand-off, IR-drop map, extraction correlation, revision check at 0x0103); one line a step, a summary in `build/r13/signoff-run/summary.txt`, and a failure when any step fails. `SIGNOFF_RECORD=1` adds `--record` |
+| `make signoff-1.2` | the release run of 1.2 as `release-1.2` ran it: the 1.0 layout, the 1.1 and 1.2 ECOs, `signoff/rre_eco12.toml` into `build/eco12/signoff-release/` and 19 project steps |
+| `make r13-src r13-layout r13-unit r13-errata r13-xcheck r13-function fix13-mutants r13-picture r13-spares-list` | the 1.3 sources, their layout, unit tests, directed cases on 1.2 and 1.3, four-state check, sign-off's function checks with coverage and mutants, the hand mutants of the fixes, the layout picture, and the spare list regenerated from the 1.2 layout (needs `make eco12-final`) |
 | `make signoff-1.1` | the release run of 1.1 as `release-1.1` ran it: `signoff/rre_eco.toml` into `build/eco/signoff-release/` and the 18 project steps on `build/eco/final/` |
 | `make eco12-src eco12-synth eco12` | the 1.2 sources (`eco/rre-1.2.patch` after `eco/rre-1.1.patch` on a copy in `build/eco12/src/`), their synthesis with the 1.2 revision cell, and the metal-only stages on the 1.1 final checkpoint: named edits (`m1_edit`), route of the edited nets (`m2_route`), whole-layout timing and hold repair on spare delay cells (`m3_hold`), final files with the 1.1 fill (`m4_final`) in `build/eco12/final/` |
 | `make eco12-equiv eco12-function eco12-unit eco12-unit-misses eco12-xcheck errata fix12-mutants revision12-check eco12-picture` | sign-off's equivalence on the edit checkpoint, sign-off's lock, design and bench checks on 1.2, the 1.2 unit tests, the listed miss, the four-state check and its case, the directed cases on 1.1 and 1.2, ten hand mutants of the fixes, the revision check at 0x0102, and the pictures of the used spares |
