@@ -159,13 +159,14 @@ After a write the block takes the next access no earlier than the third ``clk_re
 Revision
 ^^^^^^^^
 
-``REVISION`` (address 0x03) reads 0x0000_0102 in release 1.2 and 0x0000_0101 in release 1.1, with the major number in bits [15:8] and the minor number in bits [7:0].
-In release 1.0 the address is unmapped and reads 0, so software can tell the three apart and apply the errata of the release notes to 1.0 and 1.1 alone.
+``REVISION`` (address 0x03) reads 0x0000_0103 in release 1.3, 0x0000_0102 in release 1.2 and 0x0000_0101 in release 1.1, with the major number in bits [15:8] and the minor number in bits [7:0].
+In release 1.0 the address is unmapped and reads 0, so software can tell the releases apart and apply the errata of the release notes to each.
 
 Each of the 16 bits comes from a kept buffer whose input sits on a tie-high or tie-low cell, with the opposite tie placed beside it in the same row (instances ``u_regs.u_revision.bit<i>_buf``, ``bit<i>_tie_hi`` and ``bit<i>_tie_lo``).
 A metal-only revision changes a bit by moving its buffer's input from one tie to the other, a connection within the three cells' span.
 Sign-off's ``[frozen]`` comparison counts a cell whose pins are all open as absent, so a buffer moved onto its own unused tie reads as one cell added (that tie) and one removed (the tie it leaves).
 Where two bits change in opposite directions, exchange their ties instead, as release 1.2 does for bits 0 and 1, whose cells lie a row apart: every tie then keeps one load.
+In release 1.3 bits 0 and 1 keep 1.2's crossed ties and bit 0 takes bit 1's high tie, so ``bit1_tie_lo`` has no load.
 ``make revision-check`` holds the final netlist and DEF to this structure: every bit reaches the read data register ``u_regs.core_rdata_q[i]`` from its buffer, each buffer sits on the tie of the released value, the spare tie exists, and the three cells lie within 5 um.
 
 Spare cells
@@ -189,100 +190,13 @@ To use spares in a metal-only change:
 4. Route only the changed nets on M1 to M7 without moving a cell, time the whole layout at FF and SS in both modes, and pad any new register path that misses hold at FF with the island's HB cells.
 5. Check that the base layers are unchanged (sign-off's ``[frozen]`` table with ``keep = ["base_layers"]``).
 
-Spares after release 1.2
-^^^^^^^^^^^^^^^^^^^^^^^^
+Spares in release 1.3
+^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.2 put 22 spares to use in eight islands (``eco/flow12/edit.tcl``, which is also a worked example of the procedure above).
-Both ``clk_reg`` spare flops are now taken, so a further fix that needs a ``clk_reg`` register cannot be made in metal.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Type
-     - Placed
-     - Used in 1.2
-     - Left
-   * - AND2x2
-     - 57
-     - 5
-     - 52
-   * - OR2x2
-     - 57
-     - 4
-     - 53
-   * - NAND2x1
-     - 114
-     - 3
-     - 111
-   * - NAND3x1
-     - 57
-     - 3
-     - 54
-   * - INVx2
-     - 114
-     - 2
-     - 112
-   * - NOR3x1
-     - 57
-     - 1
-     - 56
-   * - OAI21x1
-     - 57
-     - 1
-     - 56
-   * - SDFHx1 (``clk_core``)
-     - 55
-     - 1
-     - 54
-   * - SDFHx1 (``clk_reg``)
-     - 2
-     - 2
-     - 0
-   * - NOR2x1
-     - 114
-     - 0
-     - 114
-   * - BUFx2, AOI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2
-     - 57 each
-     - 0
-     - 57 each
-   * - HB1 to HB4
-     - 57 each
-     - 0
-     - 57 each
-
-Every island not listed below is as release 1.1 left it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Island
-     - Used in 1.2
-     - For
-   * - 00
-     - flop (``clk_reg``), AND2, INV, NAND2 (two), NAND3, OAI21, OR2
-     - D2: replay flag and its next state, ``start`` held off, ``req_q`` raised again
-   * - 01
-     - flop (``clk_reg``), AND2
-     - D2: last acknowledge, ``reg_ack`` held low while the flag is set
-   * - 14
-     - NAND2, NAND3, NOR3
-     - D1: ``PL_CREDIT_LIMIT`` = 0 decoded from the limit register
-   * - 17
-     - NAND3
-     - D1: the same decode
-   * - 19
-     - AND2, OR2
-     - D1: stopped and holding cells; round-robin pointer enable
-   * - 38
-     - AND2, OR2
-     - D1: pass; the pick's keep select
-   * - 44
-     - AND2
-     - D2: ``start`` held off while the flag is set
-   * - 48
-     - flop (``clk_core``), INV, OR2
-     - D3: the third reset stage and ``ready_q``'s reset from both stages
+Release 1.3 is a new layout run, and all 1,368 spares stand at their 1.1 places, unused, with their inputs tied again.
+The 22 spares that release 1.2 used, both ``clk_reg`` spare flops among them, are free again, so a fix that needs a ``clk_reg`` register can be made in metal.
+The spare flops are stitched by place with the other flops, so their neighbours in the chains differ from 1.1, and the chain report is ``8_scan_order.chains`` of the 1.3 run.
+``eco/flow12/edit.tcl`` is a worked example of the procedure above, on the 1.1 layout.
 
 The DMA write engine's buffer
 -----------------------------
