@@ -27,12 +27,12 @@ Closed (figures from the main build of eee6e11; runs named):
 - Scan: 32 chains of 542 to 547 flops, 17,431 scan flops, 10 lockup latches (the spare flops are now stitched by place with the other flops).
 - The 1.0, 1.1 and 1.2 layouts still rebuild with their release DEFs (df944dd4..., 8cd096c2..., 8c89a772...), and `make signoff-1.2`, `signoff-1.1` and `signoff-1.0` list their 19, 18 and 16 steps in a dry run.
 - Interface specification, integration notes and release notes state 1.3: the register port across a reset of `clk_core` alone by what the requester sees, the next access after a write from the third `clk_reg` edge after `reg_ack` falls, the first-edge rule removed, the drain's round robin, and the rates and outcomes that the specification did not give (one context alone, the slot of an aborted completion, payload stopping at 13 queued completions, drops waiting for no cell, completion order of one context, the register outcomes of resets).
-- CI runs sign-off's coverage and mutants on the 1.3 sources, with their unit tests, errata cases, four-state check and fix mutants.
+- CI runs sign-off's coverage and mutants on the 1.3 sources (`r13-function`), with their unit tests, errata cases, four-state check and fix mutants, beside the earlier steps.
 
 Open:
 - The release run `release-1.3` (`SIGNOFF_RECORD=1 make signoff` on a clean checkout of eee6e11 with an empty build folder) had not ended when this was written; no whole sign-off of 1.3 has passed yet, so 1.3 is not signed off. Release 1.2 stays the signed-off release until it does.
 - By reasoning, the replay reaches a write whose `reg_req` falls within the port's 4.5 ns input budget after a `clk_reg` edge, with about 0.9 ns to spare at the `clk_reg` synchroniser; a later fall, or a synchroniser that resolves late within that margin, can still lose it (design review, G3). No run covers it.
-- CI time: see the CI line below.
+- CI time: `.ci/run` on a clean clone of eee6e11 with an empty HOME passed 32 of 32 steps in 24 min 30 s (run `ci-13`, with the 1.3 release run beside it), over the aim of 20 minutes. The 1.3 sources' coverage, mutants, fix mutants and unit tests add about 9 minutes to the earlier 27 steps. It stands as the project's row `ci_minutes` in `signoff/pending`, the only row there; no bar was eased and no step dropped.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and the requirements' macro figures, and are estimates.
 - The flow's own timing sessions in `shift` leave the flops behind test-enabled clock gates untimed, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (`make shift-clocks`); sign-off times `shift` in full.
 - Flat timing with a chip was not run; the block leaves +8.0 ps of hold at FF for it.
