@@ -78,3 +78,8 @@ rre1g-proofs-3,working tree after 14bbe06 (base job added),"make rre1g-proofs wi
 rre1g-proofs-4,working tree after 14bbe06 (merged base; 101 relation with i1_valid_q),"make rre1g-proofs: mutant 6 proved in 163 s, mutant 101 proved in 728 s (step and base), control refuted by both in 61 s; 15 min 52 s",,,,,,,rre1g-bench.rst
 rre1g-unit-1,working tree of 7cfcc72 (rre1g/tests and rtl as at 9ed0387),"make rre1g-unit: 33 passed, 0 failed in 1 min 30 s",,,,,,,
 ci-rre1g-2,"ff08fc4 (clean clone, empty HOME)",".ci/run: 27 of 27 steps passed in 17 min 58 s",,,,,,,
+r13-errata-2,57d61c1 (main build),"make r13-errata: 14 of 14 outcomes (d4_order, d5_kept, d5_quick, d6_held fail on 1.2 and pass on 1.3)",,,,,,,errata-1.3.rst
+r13-function-2,57d61c1 (main build),"signoff --only lock,design,bench,coverage,mutants on rre-1.3: 5 passed, coverage 100%, mutants 29 of 30, control 20 of 20, 200 s",,,,,,,errata-1.3.rst
+r13-slack-4,eee6e11 tree (main build),"make r13-layout to 11_final; signoff --only slack,electrical: 2 passed",+54.1,0,+8.018 (shift +8.048),0,,"utilisation 56.79%",
+release-1.3-build,"eee6e11 (clean clone, empty build)","make signoff step r13: final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd, equal to the main build's, in 503 s",,,,,,,
+ci-13,"eee6e11 (clean clone, empty HOME)",".ci/run: 32 of 32 steps passed in 24 min 30 s, beside the release run",,,,,,,
