@@ -61,6 +61,7 @@ Open:
 - The proofs of mutants 6 and 101 assume the same start state for both copies, memories included, macro reads that depend only on the pins at `clk_core` edges, and undriven values as 0. They are not in CI (16 minutes on one thread).
 - `make rre1g-unit` is not in CI: its tests and RTL equal the 1.3 ones that CI's `r13-unit` runs, as long as `rre1g-rtl-check` passes (it passed, 33 of 33 in 1 min 30 s, run `rre1g-unit-1` in the main build).
 - Sign-off's `gatesim` and every layout check wait for the grade's layout.
+- `make rre1g-synth` still appends the 1.2 revision cell (`eco/rre_revision_1.2.v`, 0x0102) while `rre1g/rtl` reads 0x0103, and the trial figures above are of the 1.2 RTL; the trial was not run again on the 1.3 RTL.
 
 RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed since); 1.1, 1.2 and 1.3 change it only through `eco/rre-1.1.patch`, `eco/rre-1.2.patch` and `eco/rre-1.3.patch`. At that RTL, 52% starting utilisation gives a die of 518.400 x 129.600 um (die_area_um2 67,184.6, under the specification's goal of 67,185) and a core of 514.080 x 125.280 um.
 
