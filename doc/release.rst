@@ -10,6 +10,8 @@ The register-port fixes need ``clk_reg`` registers and 1.2 used the last spare `
 The outline, the macros and the pins are those of 1.2, and the 1,368 spare cells and the revision cell stand where 1.2 has them, all spares unused again.
 The cells in between are placed and routed anew, so both NIC instances take new base layers.
 ``make signoff`` is the release run of 1.3 (17 steps); ``make signoff-1.2``, ``signoff-1.1`` and ``signoff-1.0`` run the earlier release runs.
+The release run ``release-1.3`` rebuilt the layout from a clean checkout with an empty build folder (final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd), built the views, and ended with ``SIGNOFF PASS rre-1.3: 27 passed`` and all 17 steps passing (1 h 33 min 58 s at ``-j 6`` on 15 cores, of which sign-off 47 min 52 s).
+Its record is ``runs/release-1.3.rst``; the views are in ``build/r13/handoff/`` with the manifest of that run.
 
 Changes since 1.2
 ^^^^^^^^^^^^^^^^^
@@ -32,7 +34,7 @@ The layout stages run on 8 threads, and a second run into an empty folder gave t
 Targets
 ^^^^^^^
 
-Figures come from runs on the main build of eee6e11 (``r13-slack-4``: sign-off's ``slack`` and ``electrical``; ``r13-function``: lock, design, bench, coverage and mutants; the project's checks through the release driver). The whole sign-off of 1.3 is the release run ``release-1.3``, whose record is ``runs/release-1.3.rst``.
+Figures come from runs on the main build of eee6e11 (``r13-slack-4``, ``r13-function`` and the project's checks); the release run ``release-1.3`` gave the same timing, and its sign-off passed every check.
 
 .. list-table::
    :header-rows: 1

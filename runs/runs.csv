@@ -83,3 +83,5 @@ r13-function-2,57d61c1 (main build),"signoff --only lock,design,bench,coverage,m
 r13-slack-4,eee6e11 tree (main build),"make r13-layout to 11_final; signoff --only slack,electrical: 2 passed",+54.1,0,+8.018 (shift +8.048),0,,"utilisation 56.79%",
 release-1.3-build,"eee6e11 (clean clone, empty build)","make signoff step r13: final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd, equal to the main build's, in 503 s",,,,,,,
 ci-13,"eee6e11 (clean clone, empty HOME)",".ci/run: 32 of 32 steps passed in 24 min 30 s, beside the release run",,,,,,,
+release-1.3,"eee6e11 (clean clone, empty build)","SIGNOFF_RECORD=1 make signoff: SIGNOFF PASS rre-1.3: 27 passed, 17 of 17 steps, 1 h 33 min 58 s",+54.1,0,+8.0,0,0,"cells 51,513 (sign-off's count)",release-1.3.rst
+ci-14,"1a885e3 (clean clone, empty HOME)",".ci/run: 32 of 32 steps passed in 26 min 6 s, beside the release run's sign-off",,,,,,,

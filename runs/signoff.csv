@@ -59,3 +59,23 @@ rre-1.2,setup_slack_ns,0.120358
 rre-1.2,synth_cells,50781
 rre-1.2,timed_endpoints,81658
 rre-1.2,wire_length_um,673863
+rre-1.3,bench_e2e_latency_cycles,7
+rre-1.3,bench_in_cells_per_cycle,0.9998
+rre-1.3,bench_out_cells_per_cycle,0.985
+rre-1.3,bench_out_cells_per_cycle_below_minimum,0.8932
+rre-1.3,bench_read_latency_cycles,4
+rre-1.3,bench_workload_window_end_ns,13116.4
+rre-1.3,bench_workload_window_start_ns,3980.4
+rre-1.3,cell_area_um2,11778
+rre-1.3,core_area_um2,64403.9
+rre-1.3,die_area_um2,67184.6
+rre-1.3,excepted_endpoints,712
+rre-1.3,exceptions,9
+rre-1.3,hold_slack_ns,0.008018
+rre-1.3,max_delays_ns,1.1428
+rre-1.3,period_ns,1.1428
+rre-1.3,power_mw,252.379
+rre-1.3,setup_slack_ns,0.054137
+rre-1.3,synth_cells,51513
+rre-1.3,timed_endpoints,81676
+rre-1.3,wire_length_um,661049

@@ -12,13 +12,13 @@ The spare-cell islands, which 1.3 keeps in place, are in [doc/spares.png](doc/sp
 
 ## State
 
-Release 1.3 is commit eee6e11. Its layout is built and timed, and its release run is under way (see Open).
+Release 1.3 is commit eee6e11, and it is signed off. The release run `release-1.3` took a clean checkout with an empty build folder and ran `SIGNOFF_RECORD=1 make signoff`: it ended with `SIGNOFF PASS rre-1.3: 27 passed` and all 17 steps passing, in 1 h 33 min 58 s ([runs/release-1.3.rst](runs/release-1.3.rst)).
 It fixes three faults of release 1.2: the drain now walks contexts that hold cells in round robin (T1), a write acknowledged just before a short reset of `clk_core` alone is carried out again when the requester drops `reg_req` on the first edge it sees `reg_ack` (T2), and a reset of `clk_core` alone no longer drops `reg_ack` while `reg_req` is high or gives a second `reg_ack` after `reg_req` fell (T3). `REVISION` reads 0x0000_0103.
 The fixes need a new `clk_reg` flop, and 1.2 used both spare `clk_reg` flops, so 1.3 is a new run of the 1.0 flow rather than an ECO ([doc/plan.rst](doc/plan.rst), "Layout of release 1.3"): the 1.3 sources are `eco/rre-1.3.patch` applied after the 1.1 and 1.2 patches to a copy, the outline, macros, power grid and pins are those of 1.0 to 1.2, and the spare islands and the revision cell stand at their 1.2 places from a generated list (`flow13/spares13.txt`), every spare unused.
 `make signoff` is the release run of 1.3 (`signoff/rre13.toml`, which includes the same locked limits, and 17 project steps).
 The layout needs none of the 1.1 and 1.2 ECO scripts (`eco/flow/`, `eco/flow12/`, `mk/eco.mk`, `mk/eco12.mk`); they stay in the tree, outside `make signoff` and CI, and run at this commit as `make signoff-1.2` and `make signoff-1.1` (also at 013393a, the 1.2 release commit).
 
-Closed (figures from the main build of eee6e11; runs named):
+Closed (figures from the main build of eee6e11 unless `release-1.3` is named; the release run gave the same setup +54.1 ps, hold +8.0 ps, 51,513 cells by sign-off's count, 252.38 mW at the workload):
 - Each fault has a directed case in the project's testbench that fails on the 1.2 sources and passes on the 1.3 sources: `d4_order` (credit run), `d5_kept` and `d6_held` (regs run), and `d5_quick` for a fault of the first 1.3 fix found while building it (design review, U1). `make r13-errata`: 14 of 14 outcomes, the six 1.2 cases passing on 1.3 among them.
 - Unit tests of the 1.3 sources, 37 of 37 with `regs_held` and `regs_quick` (`make r13-unit`); four-state check and its broken case (`make r13-xcheck`); seven hand mutants of the fixes, all killed (`make fix13-mutants`).
 - Sign-off's lock, design, bench, coverage and mutants on the 1.3 sources (`make r13-function`): coverage 100% of lines (679) and branches (298), mutants 29 of 30 (survivor 6, the reset value of `u_link.fwd_hit_q`, proved unobservable on the same RTL by `make rre1g-proofs`), control 20 of 20 (control mutant 110 now killed by the credit run); read latency 4, end-to-end latency 7, workload 0.9998 / 0.985.
@@ -30,9 +30,8 @@ Closed (figures from the main build of eee6e11; runs named):
 - CI runs sign-off's coverage and mutants on the 1.3 sources (`r13-function`), with their unit tests, errata cases, four-state check and fix mutants, beside the earlier steps.
 
 Open:
-- The release run `release-1.3` (`SIGNOFF_RECORD=1 make signoff` on a clean checkout of eee6e11 with an empty build folder) had not ended when this was written; no whole sign-off of 1.3 has passed yet, so 1.3 is not signed off. Release 1.2 stays the signed-off release until it does.
 - By reasoning, the replay reaches a write whose `reg_req` falls within the port's 4.5 ns input budget after a `clk_reg` edge, with about 0.9 ns to spare at the `clk_reg` synchroniser; a later fall, or a synchroniser that resolves late within that margin, can still lose it (design review, G3). No run covers it.
-- CI time: `.ci/run` on a clean clone of eee6e11 with an empty HOME passed 32 of 32 steps in 24 min 30 s (run `ci-13`, with the 1.3 release run beside it), over the aim of 20 minutes. The 1.3 sources' coverage, mutants, fix mutants and unit tests add about 9 minutes to the earlier 27 steps. It stands as the project's row `ci_minutes` in `signoff/pending`, the only row there; no bar was eased and no step dropped.
+- CI time: `.ci/run` on a clean clone with an empty HOME passed 32 of 32 steps in 24 min 30 s on eee6e11 (run `ci-13`) and in 26 min 6 s on 1a885e3 (`ci-14`), each with the 1.3 release run beside it, over the aim of 20 minutes. The 1.3 sources' coverage, mutants, fix mutants and unit tests add about 9 minutes to the earlier 27 steps. It stands as the project's row `ci_minutes` in `signoff/pending`, the only row there; no bar was eased and no step dropped.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and the requirements' macro figures, and are estimates.
 - The flow's own timing sessions in `shift` leave the flops behind test-enabled clock gates untimed, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (`make shift-clocks`); sign-off times `shift` in full.
 - Flat timing with a chip was not run; the block leaves +8.0 ps of hold at FF for it.
@@ -67,7 +66,7 @@ RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed sinc
 
 ## Targets and measured results
 
-This table is release 1.2's, the signed-off release: every figure comes from the release run `release-1.2` (commit 013393a) unless the row names another run. The 1.3 figures stand against 1.2's in [doc/release.rst](doc/release.rst), release 1.3, Targets; the 1.0 and 1.1 figures are in [doc/release.rst](doc/release.rst) with tables of 1.0 against 1.1 and 1.1 against 1.2, and [runs/runs.csv](runs/runs.csv) lists all runs.
+This table is release 1.2's: every figure comes from the release run `release-1.2` (commit 013393a) unless the row names another run. The 1.3 figures stand against 1.2's in [doc/release.rst](doc/release.rst), release 1.3, Targets; the 1.0 and 1.1 figures are in [doc/release.rst](doc/release.rst) with tables of 1.0 against 1.1 and 1.1 against 1.2, and [runs/runs.csv](runs/runs.csv) lists all runs.
 
 | Target (the requirements, Targets; the ECO's goals) | Limit | Measured | Run |
 |---|---|---|---|
