@@ -424,7 +424,7 @@ Rows U1 to U5 came up while the fixes and the layout were built.
      - The 1.0 ECO round left a free-list macro's write-data pin at +7.845 ps of hold at FF, which the repair reads about 2 ps better than sign-off's timer on the same parasitics.
      - low
      - Stage ``10_hold`` times hold at FF in each mode with sign-off's timer and puts one delay cell before each pin under 8 ps (2 cells).
-     - ``r13-slack-4``: hold +8.018 ps in ``func``, +8.048 ps in ``shift``
+     - ``release-1.3-rerun``: hold +8.018 ps at FF in ``func`` and ``shift``
    * - U5
      - The revision cells named ``u_regs.u_revision/bitN...`` by synthesis left their nets without parasitics in sign-off, and the correlation check failed.
      - low

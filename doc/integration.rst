@@ -4,7 +4,9 @@ Integration notes
 These notes are for you if you place ``rre`` in the NIC.
 The NIC has two ports and one instance of the block for each port, so the chip holds two copies of the same hardened layout.
 The behaviour at the ports is specified in the interface specification (``doc/interface.rst``), and the structure behind it in the design plan (``doc/plan.rst``).
-Figures below come from release 1.1 and its release run ``release-1.1`` (commit ad6a4e7), the 1.0 layout ``flow-9`` with the ECO of 1.1; release 1.0 (commit 3c44df8, ``release-1.0``) differs only where a section says so.
+Figures below are those of release 1.3 (commit eee6e11), whose layout has the final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd.
+They come from runs of that layout: its release run ``release-1.3``, and ``release-1.3-rerun``, the same release run repeated on a clean checkout of e96da0c, which rebuilt the layout byte for byte and gave the same sign-off figures.
+The figures of earlier releases are in the release notes (``doc/release.rst``).
 
 Instance
 --------
@@ -25,7 +27,7 @@ The register ``INFO`` reads back the context count.
    * - macros
      - 16 cell-store RAMs (256x128), 4 link RAMs (128x64), 4 free-list RAMs (64x64)
    * - cells
-     - 64,145 standard cells (1,368 of them spares), 9,060 taps, 24 macros; utilisation 56.70%
+     - 64,918 standard cells (1,368 of them spares), 9,060 taps, 24 macros; utilisation 56.79%
    * - signal layers
      - M1 to M7
    * - supply
@@ -80,7 +82,7 @@ Clocks
 
 ``clk_core`` runs at 875 MHz (1.1428 ns) and ``clk_reg`` at 100 MHz (10 ns); they are asynchronous to each other.
 Both enter on the west edge.
-The tree is built inside the block, and the timing views carry its insertion delay, so the chip must balance its own registers to the block's clock pins with the latencies below (``make clock-report-final`` in the release run, on sign-off's parasitics).
+The tree is built inside the block, and the timing views carry its insertion delay, so the chip must balance its own registers to the block's clock pins with the latencies below (the clock report of ``release-1.3-rerun``, on sign-off's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -91,24 +93,24 @@ The tree is built inside the block, and the timing views carry its insertion del
      - Port registers, mean (spread)
    * - ``clk_core``
      - SS
-     - 310.4 / 419.3 / 450.7 ps
-     - 418.0 ps (29.6 ps over 1,084 registers)
+     - 285.3 / 396.1 / 424.5 ps
+     - 392.5 ps (28.2 ps over 1,084 registers)
    * - ``clk_core``
      - FF
-     - 196.5 / 255.0 / 279.4 ps
-     - 258.3 ps (35.0 ps)
+     - 180.3 / 239.2 / 261.0 ps
+     - 242.2 ps (31.3 ps)
    * - ``clk_reg``
      - SS
-     - 413.6 / 431.4 / 439.2 ps
-     - 432.2 ps (11.6 ps over 75 registers)
+     - 408.4 / 418.3 / 431.1 ps
+     - 418.9 ps (22.7 ps over 75 registers)
    * - ``clk_reg``
      - FF
-     - 250.7 / 259.8 / 262.8 ps
-     - 260.2 ps (6.6 ps)
+     - 242.2 / 248.8 / 255.6 ps
+     - 249.0 ps (13.4 ps)
 
 The port budgets count from the mean arrival at the block's port registers, so balance the neighbours' launch and capture registers to that mean.
 The block's timing assumes 35 ps of setup uncertainty and 10 ps of hold uncertainty on ``clk_core`` (300 ps and 10 ps on ``clk_reg``), and 5% on-chip variation on cells and wires at both corners.
-The clock-pin slew inside the block is at most 51.2 ps at SS and 31.4 ps at FF.
+The clock-pin slew inside the block is at most 52.7 ps at SS and 30.8 ps at FF, both at the clock pin of a free-list RAM.
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -172,7 +174,8 @@ In release 1.3 bits 0 and 1 keep 1.2's crossed ties and bit 0 takes bit 1's high
 Spare cells
 -----------
 
-Release 1.1 carries 1,368 spare cells in 57 islands, 1.31% of the standard-cell area, so that a logic fix found after the masks are made can be made in metal alone, on both instances.
+The block carries 1,368 spare cells in 57 islands, 1.30% of the area of the other standard cells, so that a logic fix found after the masks are made can be made in metal alone, on both instances.
+Every spare is unused, with its inputs tied.
 The design plan (``doc/plan.rst``, Spare cells) gives the mix, the pitch and every island's place, and ``doc/spares.png`` shows them.
 
 Every island holds 18 gates (NAND2, NOR2 and INV twice; BUF, AND2, OR2, AOI21, OAI21, AOI22, OAI22, NAND3, NOR3, XOR2 and XNOR2 once), the four HB delay cells for hold on a new register path at FF, one scan flop, and its own tie-high and tie-low cells.
@@ -180,23 +183,17 @@ Gate inputs are tied and outputs are open.
 Islands lie more densely near the drain, the allocator, the context table, the credit loops and the register port, and none lies in the link-RAM channel, where global routing is tightest.
 Islands 00 and 01, beside the register port's front end, carry the two ``clk_reg`` spare flops; every other spare flop is on ``clk_core``.
 
-Each spare flop is live in test: its clock comes from the nearest leaf of its own clock tree that no clock gate drives, its scan enable from the ``scan_en`` tree, and it sits in a scan chain between two flops of the same clock, with D tied low.
+Each spare flop is live in test: its clock comes from the nearest leaf of its own clock tree that no clock gate drives, its scan enable from the ``scan_en`` tree, and it is stitched by place into a scan chain with the other flops, with D tied low.
 
 To use spares in a metal-only change:
 
 1. Clear dont_touch on the spare cells and on their island's tie nets (``spare_NN_one``, ``spare_NN_zero``), because the database refuses to disconnect a pin of either.
 2. Move the gate inputs from the tie nets to the fix's nets, and connect the outputs.
-3. For a spare flop, connect D only. Its clock, scan enable and scan chain stay as they are, so the chains and the chain report (``e2_spares.chains`` of the ECO) stay valid.
+3. For a spare flop, connect D only. Its clock, scan enable and scan chain stay as they are, so the chains and the chain report (``8_scan_order.chains`` of the layout run) stay valid.
 4. Route only the changed nets on M1 to M7 without moving a cell, time the whole layout at FF and SS in both modes, and pad any new register path that misses hold at FF with the island's HB cells.
 5. Check that the base layers are unchanged (sign-off's ``[frozen]`` table with ``keep = ["base_layers"]``).
 
-Spares in release 1.3
-^^^^^^^^^^^^^^^^^^^^^
-
-Release 1.3 is a new layout run, and all 1,368 spares stand at their 1.1 places, unused, with their inputs tied again.
-The 22 spares that release 1.2 used, both ``clk_reg`` spare flops among them, are free again, so a fix that needs a ``clk_reg`` register can be made in metal.
-The spare flops are stitched by place with the other flops, so their neighbours in the chains differ from 1.1, and the chain report is ``8_scan_order.chains`` of the 1.3 run.
-``eco/flow12/edit.tcl`` is a worked example of the procedure above, on the 1.1 layout.
+``eco/flow12/edit.tcl`` is a worked example of the procedure above, on the layout of release 1.1.
 
 The DMA write engine's buffer
 -----------------------------
@@ -214,15 +211,15 @@ Power
    * - Figure
      - Value
    * - total power at the sustained workload (TT)
-     - 252.2 mW
+     - 252.4 mW
    * - standard cells
-     - 21.3 mW (clock tree 9.0 mW, flops 7.0 mW, logic 5.3 mW)
+     - 21.5 mW (clock tree 9.2 mW, flops 7.0 mW, logic 5.2 mW)
    * - memories
      - 230.9 mW: 152 mW from the requirements' figures (16 x 8 mW and 8 x 3 mW), which sign-off adds to each macro, and 78.9 mW from the macros' typical Liberty views
    * - static IR drop, VDD
-     - 0.97% (6.82 mV), 0.84% in the register-file cluster
+     - 0.97% (6.81 mV), 0.84% in the register-file cluster
    * - static IR drop, VSS
-     - 1.01% (7.04 mV), 0.87% in the register-file cluster
+     - 1.01% (7.03 mV), 0.87% in the register-file cluster
 
 Both rails carry the same current.
 The block takes its drop inside its own grid, from the M9 straps down, and the requirements give it 2% per rail.
@@ -232,21 +229,21 @@ The drop in the chip's own grid and bumps, up to the block's M8 or M9 pins, come
 Hold margin
 -----------
 
-The worst hold slack inside the block at FF is +8.0 ps with 10 ps of hold uncertainty, in both modes, on sign-off's parasitics (``release-1.1``; +7.95 ps in ``release-1.0``).
+The worst hold slack inside the block at FF is +8.0 ps (8.018 ps) with 10 ps of hold uncertainty, in both modes, on sign-off's parasitics, and +22.6 ps at SS.
 Flat timing at the chip can read hold inside a block 4 to 6 ps worse than the block alone, and that margin is left for it.
 Time the block through its views, or flat with the block's SPEF, and expect the worst inner paths to come out between +2 and +4 ps.
 
 Scan
 ----
 
-The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 542 to 548 flops each, with 17,427 scan flops in all, the 57 spare flops among them (1.0: 542 to 545 flops, 17,370 scan flops).
-Six lockup latches sit where a chain passes from one clock to the other.
+The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 542 to 547 flops each, with 17,431 scan flops in all, the 57 spare flops among them.
+Ten lockup latches sit where a chain passes from one clock to the other.
 The scan flops have an inverting output, so a chain inverts once per flop.
 In the ``shift`` mode drive both clocks in phase at 100 MHz, hold ``scan_en`` at 1 and ``rst_n`` at 1; the ``shift`` SDC in the views sets exactly that, with 5 ns in and out budgets on ``scan_in`` and ``scan_out``.
 The memories are held disabled while ``scan_en`` is 1.
 
 Note that OpenSTA passes no rising edge through a clock gate whose test enable is held at 1.
-If you time the ``shift`` mode with it on the netlist and SPEF, the 14,988 flops behind the block's 2,357 clock gates go untimed (``make shift-clocks``), and only the 2,406 flops on the ungated tree are checked (counted on the 1.0 layout; the 57 spare flops of 1.1 also hang on the ungated tree).
+If you time the ``shift`` mode with it on the netlist and SPEF, the 14,989 flops behind the block's 2,357 clock gates go untimed (``make shift-clocks FINAL_DIR=build/r13/final``), and only the 2,466 flops on the ungated tree, the 57 spare flops among them, are checked.
 Time the scan paths behind the gates in ``func``, where the timer checks those flops' scan inputs too, as the block's own flow does.
 ``make scan-flush`` shifts a pattern through every chain of the final netlist.
 

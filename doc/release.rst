@@ -34,7 +34,7 @@ The layout stages run on 8 threads, and a second run into an empty folder gave t
 Targets
 ^^^^^^^
 
-Figures come from runs on the main build of eee6e11 (``r13-slack-4``, ``r13-function`` and the project's checks); the release run ``release-1.3`` gave the same timing, and its sign-off passed every check.
+Figures come from runs on the main build of eee6e11 (``r13-slack-4``, ``r13-function`` and the project's checks), and hold in ``shift`` from ``release-1.3-rerun``; the release run ``release-1.3`` gave the same timing, and its sign-off passed every check.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ Figures come from runs on the main build of eee6e11 (``r13-slack-4``, ``r13-func
    * - hold at FF, ``func`` / ``shift``
      - slack >= 0, 6 ps kept for the chip
      - +8.0 ps / +8.0 ps
-     - +8.018 ps / +8.048 ps
+     - +8.018 ps / +8.018 ps
    * - slew and capacitance
      - Liberty limits
      - 13 of 13

@@ -22,9 +22,10 @@ Closed (figures from the main build of eee6e11 unless `release-1.3` is named; th
 - Each fault has a directed case in the project's testbench that fails on the 1.2 sources and passes on the 1.3 sources: `d4_order` (credit run), `d5_kept` and `d6_held` (regs run), and `d5_quick` for a fault of the first 1.3 fix found while building it (design review, U1). `make r13-errata`: 14 of 14 outcomes, the six 1.2 cases passing on 1.3 among them.
 - Unit tests of the 1.3 sources, 37 of 37 with `regs_held` and `regs_quick` (`make r13-unit`); four-state check and its broken case (`make r13-xcheck`); seven hand mutants of the fixes, all killed (`make fix13-mutants`).
 - Sign-off's lock, design, bench, coverage and mutants on the 1.3 sources (`make r13-function`): coverage 100% of lines (679) and branches (298), mutants 29 of 30 (survivor 6, the reset value of `u_link.fwd_hit_q`, proved unobservable on the same RTL by `make rre1g-proofs`), control 20 of 20 (control mutant 110 now killed by the credit run); read latency 4, end-to-end latency 7, workload 0.9998 / 0.985.
-- Layout (`make r13-layout`, 8 threads; final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd, which the release run on a clean checkout rebuilt byte for byte in 503 s): 51,506 synthesised cells; no global-route overflow and 0 router violations with the placer's routability target at 0.9 (design review, U3); setup at SS +54.1 ps against 1.2's +120.4 ps, the worst path `u_drain.walk_ctx_q` into the `u_ctx` count update; hold at FF +8.018 ps in `func` and +8.048 ps in `shift` after a hold stage of two delay cells (U4); slew and capacitance 13 of 13 (run `r13-slack-4`, sign-off's `slack` and `electrical`).
+- Layout (`make r13-layout`, 8 threads; final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd, which the release run on a clean checkout rebuilt byte for byte in 503 s): 51,506 synthesised cells; no global-route overflow and 0 router violations with the placer's routability target at 0.9 (design review, U3); setup at SS +54.1 ps against 1.2's +120.4 ps, the worst path `u_drain.walk_ctx_q` into the `u_ctx` count update; hold at FF +8.018 ps in `func` and `shift` after a hold stage of two delay cells (U4); slew and capacitance 13 of 13 (run `r13-slack-4`, sign-off's `slack` and `electrical`; hold in `shift` from `release-1.3-rerun`).
 - The release driver's steps floorplan (with the spares item), scan-order cases, scan flush, four-state check, SLVT (4.09%), withdrawn shape, utilisation (56.79%), views and their 8 cases, hand-off and revision check at 0x0103 passed one by one on the main build; correlation (0.000 ps), clock report (port-register spread 28.2 ps, clock-pin slew 52.7 ps) and hold breakdown passed as make targets on `r13-slack-4`'s parasitics.
 - Scan: 32 chains of 542 to 547 flops, 17,431 scan flops, 10 lockup latches (the spare flops are now stitched by place with the other flops).
+- `release-1.3-rerun` repeated the release run on a clean checkout of e96da0c: the same final DEF, `SIGNOFF PASS rre-1.3: 28 passed` with its 22 recorded figures equal to `release-1.3`'s, and all 17 steps passing in 2 h 12 min 53 s ([runs/release-1.3-rerun.rst](runs/release-1.3-rerun.rst)). Its reports give the table of targets below and the figures of the integration notes.
 - The 1.0, 1.1 and 1.2 layouts still rebuild with their release DEFs (df944dd4..., 8cd096c2..., 8c89a772...), and `make signoff-1.2`, `signoff-1.1` and `signoff-1.0` list their 19, 18 and 16 steps in a dry run.
 - Interface specification, integration notes and release notes state 1.3: the register port across a reset of `clk_core` alone by what the requester sees, the next access after a write from the third `clk_reg` edge after `reg_ack` falls, the first-edge rule removed, the drain's round robin, and the rates and outcomes that the specification did not give (one context alone, the slot of an aborted completion, payload stopping at 13 queued completions, drops waiting for no cell, completion order of one context, the register outcomes of resets).
 - CI runs sign-off's coverage and mutants on the 1.3 sources (`r13-function`), with their unit tests, errata cases, four-state check and fix mutants, beside the earlier steps.
@@ -43,7 +44,7 @@ Their views, targets, changes and errata are in [doc/release.rst](doc/release.rs
 
 ### Faster grade rre1g at 1.0 GHz (work in progress)
 
-The grade is the released function (1.3 from commit 4ddde30 on; 1.2 before) at `clk_core` 1.0 GHz in the same slot and pins. Its sources are the tree `rre1g/` (RTL, bench with memory models, unit tests), its design JSON `rre1g/design.json`, its constraints `rre1g/constraints/` and its sign-off configuration `signoff/rre1g.toml`, which includes the locked limits `signoff/rre1g.limits.toml`. The 1.0 tree, the patches and the ECO scripts are unchanged, and `make signoff` is still the 1.2 release run.
+The grade is the released function (1.3 from commit 4ddde30 on; 1.2 before) at `clk_core` 1.0 GHz in the same slot and pins. Its sources are the tree `rre1g/` (RTL, bench with memory models, unit tests), its design JSON `rre1g/design.json`, its constraints `rre1g/constraints/` and its sign-off configuration `signoff/rre1g.toml`, which includes the locked limits `signoff/rre1g.limits.toml`. The 1.0 tree, the patches and the ECO scripts are unchanged, and `make signoff` is the 1.3 release run.
 
 Closed so far (figures from the runs named, on the commits named; records in [runs/rre1g-bench.rst](runs/rre1g-bench.rst) and [runs/rre1g-trial.rst](runs/rre1g-trial.rst)):
 - `rre1g/rtl` equals the 1.3 sources that make builds (`make rre1g-rtl-check`, with `make rre1g-rtl-check-case` failing on a changed copy); the grade's bench and unit tests carry the 1.3 cases. On the 1.3 RTL: unit 37 of 37, sweep 48 of 48, errata 6 of 6 and 8 of 8, sign-off lock, design and bench pass, and the proofs of mutants 6 and 101 still hold with the control refuted (`rre1g-proofs`, 16 min), main build of 57d61c1. The figures below from earlier commits are of the 1.2 RTL.
@@ -66,37 +67,34 @@ RTL freeze: commit 45200ce holds the frozen 1.0 RTL (`rtl/` has not changed sinc
 
 ## Targets and measured results
 
-This table is release 1.2's: every figure comes from the release run `release-1.2` (commit 013393a) unless the row names another run. The 1.3 figures stand against 1.2's in [doc/release.rst](doc/release.rst), release 1.3, Targets; the 1.0 and 1.1 figures are in [doc/release.rst](doc/release.rst) with tables of 1.0 against 1.1 and 1.1 against 1.2, and [runs/runs.csv](runs/runs.csv) lists all runs.
+This table is release 1.3's. Figures come from the release run `release-1.3` (commit eee6e11) where the row names it, and otherwise from `release-1.3-rerun`, the same release run repeated on a clean checkout of e96da0c, which rebuilt the layout with the same final DEF and passed sign-off's comparison of its 22 recorded figures with `release-1.3`'s ([runs/release-1.3-rerun.rst](runs/release-1.3-rerun.rst)). The earlier releases' figures are in [doc/release.rst](doc/release.rst), and [runs/runs.csv](runs/runs.csv) lists all runs.
 
-| Target (the requirements, Targets; the ECO's goals) | Limit | Measured | Run |
+| Target (the requirements, Targets, and the project's own) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +120.4 ps (1.1: +121.6 ps, 1.0: +109.7 ps) | `release-1.2` slack |
-| hold at FF (and SS), 10 ps uncertainty | slack >= 0; the block keeps 6 ps for flat timing at the chip | +8.0 ps at FF in `func` and `shift` (+19.4 ps at SS) | `release-1.2` slack |
-| flow's parasitics against sign-off's, worst 100 hold endpoints at FF | within 1 ps | 0.000 ps in `func` and `shift` | `release-1.2` correlation |
-| shift mode at 100 MHz | slack >= 0 | setup +4.46 ns at SS, hold +8.0 ps at FF | `release-1.2` slack |
-| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `release-1.2` electrical |
-| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | slack passes; sdc 21 of 21, constrained 19 of 19 | `release-1.2` slack, sdc, constrained |
-| read latency, grant to first egress beat | 4 cycles | 4 | `release-1.2` bench (`latency`) |
-| end-to-end latency, idle context | <= 10 cycles | 7 | `release-1.2` bench (`latency`) |
-| sustained workload, cells a cycle in / out | >= 0.94 | 0.999 / 0.985 | `release-1.2` bench (`workload`, D = 2, limits 10) |
-| outline | 4:1, die_area_um2 at most 67,185 | 518.400 x 129.600 um (4.000:1), die 67,184.64 um2, unchanged | `release-1.2` goals (11 of 11), frozen `outline` |
-| pins and pin order | unchanged from 1.0 | 0 changes | `release-1.2` frozen `pins`, `pin_order` |
-| base layers and fill | unchanged from 1.1 (metal-only) | 0 changes | `release-1.2` frozen `base_layers`, `placement` |
-| cells added, removed, moved, resized | 0 each (the ECO's goals) | 0, 0, 0 and 0 | `release-1.2` frozen, goals |
-| nets rerouted | at most 151 (the ECO's goal) | 66 | `release-1.2` frozen, goals |
-| spare cells | 1% to 2% of the standard-cell area | 1,368 cells in 57 islands, 151.3 um2, 1.31%; 22 in use | `release-1.2` floorplan check `spares` |
-| revision register | reads 1.2 from a metal-programmable cell | 0x0000_0102; 16 bits from kept buffers on ties, not folded (48 of 48 items) | `release-1.2` bench (`regs`), revision check |
-| global-route overflow | 0 | 0 after the route of the edits | ECO stage `m2_route` of `release-1.2` |
-| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0, DRC violations 0 | `release-1.2` floorplan check, routing, drc |
-| static IR drop per rail | <= 2% | VDD 0.97%, VSS 1.01%; in the register-file cluster 0.84% and 0.87% | `release-1.2` ir, IR-drop map |
-| SLVT share of cells | <= 32% | 4.02% (2,579 of 64,145 logic cells) | `release-1.2` SLVT share |
-| scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 548 flops (1.1%), 6 lockup latches, 17,427 scan flops; flush passes | `release-1.2` floorplan check, scan flush |
-| port-register skew (design review R9) | 57.1 ps from the mean | sign-off: 16.8 ps at SS, 21.8 ps at TT, 23.8 ps at FF; own report: spread 29.6 ps at SS, 35.0 ps at FF | `release-1.2` clocks, clock report |
-| register clock-pin slew | 60 ps (sign-off's ASAP7 figure, at typical) | sign-off: 35.1 ps at TT; own report: clk_core 51.2 ps at SS, 31.4 ps at FF, clk_reg 42.7 ps at SS | `release-1.2` clocks, clock report |
-| withdrawn shape in the netlist | none | 0 of 919,169 instances (1.2 synthesised, 1.0 stitched and 1.2 final netlists) | `release-1.2` withdrawn-shape check |
-| instances | about 50,000 | 50,822 synthesised cells of the 1.2 sources (50,781 by sign-off's count), not placed; the layout keeps 1.1's 64,145 cells, 9,060 taps and 24 macros; utilisation 56.70% | `release-1.2` size, utilisation |
-| power at the workload (TT) | (reported) | 252.2 mW, of which memories 230.9 mW | `release-1.2` power |
-
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 875 MHz, slack >= 0 | +54.1 ps, from `u_drain.walk_ctx_q` into a `u_ctx` count update | `release-1.3` slack |
+| hold at FF (and SS), 10 ps uncertainty | slack >= 0; the block keeps 6 ps for flat timing at the chip | +8.0 ps (8.018) at FF in `func` and `shift`; +22.6 ps at SS | `release-1.3` slack (`func` at FF); `shift` and SS from `release-1.3-rerun` slack |
+| flow's parasitics against sign-off's, worst 100 endpoints | within 1 ps | 0.000 ps for hold at FF and setup at SS, in `func` and `shift` | `release-1.3-rerun` correlation |
+| shift mode at 100 MHz | slack >= 0 | setup +4.48 ns at SS, hold +8.0 ps at FF | `release-1.3-rerun` slack |
+| slew, capacitance | Liberty limits (0.32 ns at SS) | met, 13 of 13 items | `release-1.3` electrical |
+| port budgets (in 400 ps, in_ready 515 ps, eg 460 ps, credits 515 ps, reg 4.5 ns) | as the limits | slack passes; sdc 21 of 21, constrained 19 of 19 | `release-1.3` slack, sdc, constrained |
+| read latency, grant to first egress beat | 4 cycles | 4 | `release-1.3` bench (`latency`) |
+| end-to-end latency, idle context | <= 10 cycles | 7 | `release-1.3` bench (`latency`) |
+| sustained workload, cells a cycle in / out | >= 0.94 | 0.9998 / 0.985 | `release-1.3` bench (`workload`, D = 2, limits 10) |
+| outline | 4:1, die_area_um2 at most 67,185 | 518.400 x 129.600 um (4.000:1), die 67,184.64 um2 | `release-1.3` goals (6 of 6); floorplan check `outline` |
+| pins and pin order | register port and clocks on the west edge, wide interfaces on the long edges in the neighbours' orders | 1,227 ports on their edges in the order of the pin files | floorplan check `pins` |
+| starting utilisation | 52% | 52.07% of the core for the synthesised cells and macros | floorplan check `utilisation_start` |
+| spare cells | 1% to 2% of the standard-cell area | 1,368 cells in 57 islands, 151.3 um2, 1.30%; none in use | floorplan check `spares` |
+| revision register | reads 1.3 from a metal-programmable cell | 0x0000_0103; 16 bits from kept buffers on ties, not folded (64 of 64 items) | `release-1.3` bench (`regs`); revision check |
+| global-route overflow | 0 | 0 | layout stage `9_route` |
+| signal layers | M1 to M7, M8 and M9 power only | met; router violations 0, DRC violations 0 | floorplan check `layers`; `release-1.3` routing, drc |
+| static IR drop per rail | <= 2% | VDD 0.97% (6.81 mV), VSS 1.01% (7.03 mV); in the register-file cluster 0.84% and 0.87% | `release-1.3-rerun` ir, IR-drop map |
+| SLVT share of cells | <= 32% | 4.09% (2,652 of 64,918 logic cells) | SLVT share |
+| scan chains, longest within 5% of shortest | 32 chains | 32 chains of 542 to 547 flops (0.9%), 10 lockup latches, 17,431 scan flops; flush passes | floorplan check `scan`, scan flush |
+| port-register skew (design review R9) | 57.1 ps from the mean | sign-off: 18.7 ps at SS, 19.3 ps at TT, 19.7 ps at FF; own report: spread 28.2 ps at SS, 31.3 ps at FF | `release-1.3-rerun` clocks, clock report |
+| register clock-pin slew | 60 ps (sign-off's ASAP7 figure, at typical) | sign-off: 27.1 ps at TT; own report: clk_core 52.7 ps at SS and 30.8 ps at FF, clk_reg 29.3 ps at SS | `release-1.3-rerun` clocks, clock report |
+| withdrawn shape in the netlist | none | 0 of 920,986 instances (synthesised, stitched and final netlists) | withdrawn-shape check |
+| instances | about 50,000 | 51,506 synthesised cells (51,513 by sign-off's count); the layout has 64,918 standard cells, 9,060 taps and 24 macros; utilisation 56.79% | `release-1.3` size; utilisation |
+| power at the workload (TT) | (reported) | 252.4 mW, of which memories 230.9 mW (estimates: typical memory views) | `release-1.3` power |
 
 ## Building
 
@@ -111,7 +109,7 @@ The flow runs from a clean checkout with the installed tools: the synthesis, pla
 | `make signoff-1.1` | the release run of 1.1 as `release-1.1` ran it: `signoff/rre_eco.toml` into `build/eco/signoff-release/` and the 18 project steps on `build/eco/final/` |
 | `make eco12-src eco12-synth eco12` | the 1.2 sources (`eco/rre-1.2.patch` after `eco/rre-1.1.patch` on a copy in `build/eco12/src/`), their synthesis with the 1.2 revision cell, and the metal-only stages on the 1.1 final checkpoint: named edits (`m1_edit`), route of the edited nets (`m2_route`), whole-layout timing and hold repair on spare delay cells (`m3_hold`), final files with the 1.1 fill (`m4_final`) in `build/eco12/final/` |
 | `make eco12-equiv eco12-function eco12-unit eco12-unit-misses eco12-xcheck errata fix12-mutants revision12-check eco12-picture` | sign-off's equivalence on the edit checkpoint, sign-off's lock, design and bench checks on 1.2, the 1.2 unit tests, the listed miss, the four-state check and its case, the directed cases on 1.1 and 1.2, ten hand mutants of the fixes, the revision check at 0x0102, and the pictures of the used spares |
-| `make rre1g-rtl-check rre1g-rtl-check-case rre1g-unit rre1g-function` | the grade's RTL held to the 1.2 sources (and the check failing on a changed copy), its unit tests, and sign-off's lock, design and bench checks on `signoff/rre1g.toml` |
+| `make rre1g-rtl-check rre1g-rtl-check-case rre1g-unit rre1g-function` | the grade's RTL held to the 1.3 sources (and the check failing on a changed copy), its unit tests, and sign-off's lock, design and bench checks on `signoff/rre1g.toml` |
 | `make rre1g-bench-sweep rre1g-bench-bound-case rre1g-errata rre1g-mutants rre1g-proofs` | the grade's 12 bench runs at 0.9, 1.0, 1.1428 and 1.25 ns; the runs that must stop on a search bound; the errata cases on 1.1 and the grade; the hand mutant that the bench must kill; the induction proofs of the two mutants that no port shows, with a control that must be refuted (16 min on one thread) |
 | `make rre1g-synth rre1g-trial rre1g-trial-report rre1g-trial-baseline rre1g-trial-picture rre1g-paths-cases` | the trial of the grade at 1.0 GHz: synthesis, the 1.0 stages to clock trees with the 1.2 spare cells, the path report (setup at SS in `func` by unit pair, ports, the `scan_in` path into the `clk_reg` synchroniser, hold at FF in both modes, SLVT share), the same setup report on the 1.0 clock-tree checkpoint, the picture, and the grouping on its deliberately wrong reports |
 | `make signoff-1.0` | the release run of 1.0 as `release-1.0` ran it: every stage, `signoff/rre.toml` into `build/signoff-release/` and the 16 project steps on `build/final/` |
