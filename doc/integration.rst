@@ -183,7 +183,7 @@ Gate inputs are tied and outputs are open.
 Islands lie more densely near the drain, the allocator, the context table, the credit loops and the register port, and none lies in the link-RAM channel, where global routing is tightest.
 Islands 00 and 01, beside the register port's front end, carry the two ``clk_reg`` spare flops; every other spare flop is on ``clk_core``.
 
-Each spare flop is live in test: its clock comes from the nearest leaf of its own clock tree that no clock gate drives, its scan enable from the ``scan_en`` tree, and it is stitched by place into a scan chain with the other flops, with D tied low.
+Each spare flop is live in test: its clock comes from a leaf of its own clock tree that no clock gate drives, its scan enable from the ``scan_en`` tree, and it is stitched by place into a scan chain with the other flops, with D tied low.
 
 To use spares in a metal-only change:
 
