@@ -87,3 +87,4 @@ release-1.3,"eee6e11 (clean clone, empty build)","SIGNOFF_RECORD=1 make signoff:
 ci-14,"1a885e3 (clean clone, empty HOME)",".ci/run: 32 of 32 steps passed in 26 min 6 s, beside the release run's sign-off",,,,,,,
 release-1.3-rerun,"e96da0c (clean clone, empty build)","make signoff: SIGNOFF PASS rre-1.3: 28 passed (record 22 of 22 equal to release-1.3), 17 of 17 steps, 2 h 12 min 53 s; final DEF MD5 87f0f5c24eb270ef5576ab71ab3dafdd",+54.1,0,+8.0,0,0,"cells 64,918 placed, utilisation 56.79%",release-1.3-rerun.rst
 r13-shift-clocks-1,e96da0c (main build),"make shift-clocks FINAL_DIR=build/r13/final: 17,455 flops, 14,989 behind 2,357 clock gates untimed in shift, 2,466 on the ungated tree",,,,,,,release-1.3-rerun.rst
+ci-15,"ad8e0df (clean clone, empty HOME)",".ci/run: 32 of 32 steps passed in 39 min 34 s, no other run on the machine",,,,,,,

@@ -32,7 +32,7 @@ Closed (figures from the main build of eee6e11 unless `release-1.3` is named; th
 
 Open:
 - By reasoning, the replay reaches a write whose `reg_req` falls within the port's 4.5 ns input budget after a `clk_reg` edge, with about 0.9 ns to spare at the `clk_reg` synchroniser; a later fall, or a synchroniser that resolves late within that margin, can still lose it (design review, G3). No run covers it.
-- CI time: `.ci/run` on a clean clone with an empty HOME passed 32 of 32 steps in 24 min 30 s on eee6e11 (run `ci-13`) and in 26 min 6 s on 1a885e3 (`ci-14`), each with the 1.3 release run beside it, over the aim of 20 minutes. The 1.3 sources' coverage, mutants, fix mutants and unit tests add about 9 minutes to the earlier 27 steps. It stands as the project's row `ci_minutes` in `signoff/pending`, the only row there; no bar was eased and no step dropped.
+- CI time: `.ci/run` on a clean clone with an empty HOME passed 32 of 32 steps in 24 min 30 s on eee6e11 (run `ci-13`) and in 26 min 6 s on 1a885e3 (`ci-14`), each with the 1.3 release run beside it, and in 39 min 34 s on ad8e0df (`ci-15`) with no other run, on a machine where the same sign-off run also took 73 minutes against 48; all are over the aim of 20 minutes. The 1.3 sources' coverage, mutants, fix mutants and unit tests add about 9 minutes to the earlier 27 steps. It stands as the project's row `ci_minutes` in `signoff/pending`, the only row there; no bar was eased and no step dropped.
 - The memories have typical Liberty views only: timing through them, power and IR drop rest on those views and the requirements' macro figures, and are estimates.
 - The flow's own timing sessions in `shift` leave the flops behind test-enabled clock gates untimed, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (`make shift-clocks`); sign-off times `shift` in full.
 - Flat timing with a chip was not run; the block leaves +8.0 ps of hold at FF for it.
